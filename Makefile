@@ -69,10 +69,10 @@ check-m7-fails:
 	@if python3 scripts/check_m7_routes.py tests/cases/m7_routes_bad.def; then \
 	  echo "check_m7_routes.py passed a wire on a reserved track"; exit 1; fi
 
-# the abstract leaves the reserved M7 tracks open, keeps its signal pins on
-# the north, south and west edges and has the die's size; the check must
-# refuse a small abstract with an obstruction on a reserved track and a pin
-# on the east edge
+# the abstract leaves the reserved M7 tracks open, obstructs every other M7
+# track, keeps its signal pins on the north, south and west edges and has the
+# die's size; the check must refuse a small abstract with an obstruction on a
+# reserved track, owned tracks left open and a pin on the east edge
 TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: check-abstract check-abstract-fails
@@ -83,8 +83,9 @@ check-abstract-fails:
 	@output=$$(python3 scripts/check_abstract.py tests/cases/abstract_bad.lef tests/cases/abstract_bad.def \
 	  $(TECH_LEF)); status=$$?; echo "$$output"; \
 	  if [ $$status -eq 0 ] || ! echo "$$output" | grep -q '^FAIL pin_edges' \
-	      || ! echo "$$output" | grep -q '^FAIL m7_reserved'; then \
-	    echo "check_abstract.py missed the east pin or the blocked track"; exit 1; fi
+	      || ! echo "$$output" | grep -q '^FAIL m7_reserved' \
+	      || ! echo "$$output" | grep -q '^FAIL m7_owned'; then \
+	    echo "check_abstract.py missed the east pin, the blocked track or the open owned tracks"; exit 1; fi
 
 # value of a variable, for scripts
 print-%:

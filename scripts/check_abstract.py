@@ -6,6 +6,7 @@
 # Every third M7 track, counted from the first of the routed DEF's grid,
 # belongs to the top level, so no M7 obstruction of the abstract may come
 # nearer to its wire than the layer's spacing for the obstruction's width.
+# Every other M7 track must be obstructed over the whole height.
 
 import re
 import sys
@@ -180,6 +181,38 @@ report("m7_reserved", not blocked,
        f"{len(reserved) - len(blocked)} of {len(reserved)} reserved tracks free (of {track_count} M7 tracks)"
        + (f"; blocked at x " + ", ".join(f"{track / dbu:.3f}" for track in sorted(blocked)[:5])
           if blocked else ""))
+
+# Owned M7 tracks. The block's own M7 wires may lie on any track that is not
+# reserved, so each of those tracks must be obstructed over the whole height,
+# or the top's router could take one and short to a block wire.
+y_spans = {}
+for layer_line, shapes in re.findall(r"(LAYER \S+[^;]*;)(.*?)(?=LAYER|\Z)", obs.group(1), re.S):
+    if layer_line.split()[1] != "M7":
+        continue
+    for x0, y0, x1, y1 in rects(shapes):
+        x0, x1, y0, y1 = (round(value * dbu) for value in (x0, x1, y0, y1))
+        first = max(0, -(-(x0 + m7_width // 2 - track_start) // track_step))
+        for index in range(first, track_count):
+            if track_start + index * track_step + m7_width // 2 > x1:
+                break
+            if index % 3 != 0:
+                y_spans.setdefault(index, []).append((y0, y1))
+open_tracks = []
+for index in range(track_count):
+    if index % 3 == 0:
+        continue
+    reach = 0
+    for y0, y1 in sorted(y_spans.get(index, [])):
+        if y0 > reach:
+            break
+        reach = max(reach, y1)
+    if reach < height:
+        open_tracks.append(index)
+owned_count = track_count - len(reserved)
+report("m7_owned", not open_tracks,
+       f"{owned_count - len(open_tracks)} of {owned_count} owned tracks obstructed over the full height"
+       + (f"; open at x " + ", ".join(f"{(track_start + index * track_step) / dbu:.3f}"
+                                       for index in open_tracks[:5]) if open_tracks else ""))
 
 print(f"{'PASS' if failures == 0 else 'FAIL'} abstract: {macro_name}, {failures} failed")
 sys.exit(1 if failures else 0)

@@ -1,8 +1,9 @@
 # ============================================================================
-# abstract_bad.lef: abstract with an east pin and a blocked track
+# abstract_bad.lef: abstract with east pin, blocked and open tracks
 # ============================================================================
 # The M7 obstruction on x 0.192 to 0.224 lies on the fourth track, which is
-# reserved; the one on x 0.064 to 0.096 lies on an owned track.
+# reserved. The one on x 0.064 to 0.096 lies on an owned track, and the other
+# 19 owned tracks are left open.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
