@@ -63,6 +63,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
+puts [format "floorplan: estimate %.3f x %.3f um at %.0f %%" \
+  $core_width $core_height [expr {100.0 * $target_utilization}]]
+
+# The outline was sized so at RTL freeze and is held since, so later RTL
+# changes only move the starting utilization.
+set core_width  [expr {3191 * $site_width}]
+set core_height [expr {491 * $row_height}]
+
 # a margin of four rows and twenty sites keeps the pins off the rows
 set margin      1.08
 set die_width   [expr {$core_width + 2 * $margin}]
