@@ -285,9 +285,13 @@ completion slots taken by other ops, delay the completion further.
 
 Each thread has two buffer entries, and the front end holds one credit for
 each free entry. The front end leaves reset with no credits. Once the cluster's
-own reset has ended, it grants two credits per thread by driving fe<g>_credit
-to 4'b1111 in two consecutive cycles (section 8). The front end spends one
-credit per op and may use a credit from the cycle after fe<g>_credit shows it.
+own reset has ended and CREDIT_WAIT (14) more cycles have passed, it
+grants two credits per thread by driving fe<g>_credit to 4'b1111 in two
+consecutive cycles (section 8). The wait is there because core_rst_n is
+asynchronous and each block synchronizes it on its own, so the front end can
+leave reset several cycles after the cluster. A grant shown while the front
+end is still in reset would be lost for good. The front end spends one credit
+per op and may use a credit from the cycle after fe<g>_credit shows it.
 
 A credit returns when its op leaves the buffer, by pick or by discard. The
 credit of an op picked in cycle t shows on fe<g>_credit in cycle t + 2. The
@@ -346,12 +350,16 @@ Loads may return in any order. A group has at most LOAD_SLOTS (16) loads
 outstanding, and a seventeenth is not picked until one of them has claimed its
 write. At most one load is outstanding per destination register, because a
 second load to a register is not picked before the cycle ahead of the first
-one's write, so a tag names exactly one load.
+one's write, so a tag names exactly one load. The request tag carries no
+front-end tag. The pick keeps the front-end tag of each outstanding load
+beside its request tag, in one of the LOAD_SLOTS entries of its group, and the
+load's completion returns that front-end tag, in whatever order the loads
+return.
 
-lsu<g>_load_ready is registered. It is low in reset and rises with the first
-credits (section 8). It is high in a cycle when at most one entry of the
-three-entry load-return buffer was in use in the cycle before, so one return a
-cycle is sustained. The LSU is expected to hold load_valid, tag and data until
+lsu<g>_load_ready is registered. It is low in reset and rises after edge 2 of
+section 8, before any request can have been sent. It is high in a cycle when
+at most one entry of the three-entry load-return buffer was in use in the
+cycle before, so one return a cycle is sustained. The LSU is expected to hold load_valid, tag and data until
 the transfer. A return whose tag names a register with no outstanding load is
 dropped when it reaches the head of the buffer, and ERR_LOAD_TAG<g> is raised
 one cycle later.
@@ -514,7 +522,10 @@ and error handshakes return to idle. Counting the first rising edge of core_clk
 that samples it low as edge 0, the cluster's outputs take their reset values
 after edge 2, even from an unknown state. Counting the first edge that samples
 it high as edge 0, the cluster leaves reset after edge 1 and fe<g>_credit reads
-4'b1111 in the cycles after edges 2 and 3. hresetn is synchronous to hclk. It
+4'b1111 in the cycles after edges 16 and 17. The front end must have left reset
+by edge 16, so that it counts both grants. A front end that synchronizes
+core_rst_n in up to 15 stages of its own meets this. lsu<g>_load_ready rises
+after edge 2. hresetn is synchronous to hclk. It
 must stay low for at least 4 hclk cycles with both clocks running, for the same
 reason. The outputs of the register block take their reset values after the
 first hclk edge that samples hresetn low, and the first address phase that hclk

@@ -190,6 +190,7 @@ each group. A head op is ready in cycle c when all of the following hold:
 * A load or store finds a free request credit of its group's LSU port, and a
   load also finds one of the LOAD_SLOTS (16) entries for outstanding loads of
   its group free.
+* The group's slot hold (below) does not hold back ops of the op's kind.
 
 An illegal op needs only the completion slot in c+3. Table 6 lists the shared
 units and how requests for them meet. The MAU and the scratchpad count as one
@@ -232,6 +233,21 @@ times that are not fixed, so each claims a free entry ahead of time:
   first free entry at least two cycles ahead, so the MAU op completes no
   earlier than the cycle in which busy falls. A load claim takes precedence in
   the same cycle.
+
+A head op that meets every condition of the list but a free completion slot is
+held by its slot. In the cycle after one in which a head op of a group was held
+by its slot, the group picks no op that completes later than the held op
+would. That holds back every op with a longer LAT, and every load and MAU op,
+because their completions are not fixed. When several ops are held, the
+shortest LAT counts. Without the hold, three threads that send independent FP
+adds, one picked every cycle, would reserve every slot that an integer op of
+the fourth thread needs three cycles after its pick, and that thread would wait
+as long as the stream lasts. With it, a held op is picked at most
+SCHED_DEPTH - LAT + 1 cycles after it was first held, unless another thread of
+its group comes first in the least-recently-picked order, a load return or the
+MAU claims the slot it needs, or its group loses a tie for a shared unit. Only
+loads picked before the hold began can claim slots, so the wait stays bounded
+even then.
 
 Every input of the pick loop is a register of the pick unit. State that lives
 elsewhere (load-return buffer heads, request credits, multiplier and MAU state)
@@ -510,7 +526,9 @@ and 3,191 sites of 0.054 um (172.31 um) wide, which gives 52.0%. A margin of
 134.73 um. The core is about 6% larger each way than the estimate of 163 x 125
 um made before synthesis. Placement adds port buffers, tie cells and repair
 buffers, and the placed block has 50,672 cells at 53.5% utilization. The
-outline joins the limits at RTL freeze.
+outline joins the limits at RTL freeze. Since then the floorplan script holds
+this outline and only prints its own estimate beside it, so a later RTL change
+moves the starting utilization and not the die.
 
 10.2 Bands
 ----------
@@ -913,6 +931,16 @@ stitched again locally. These four provisions are not yet in the flow
 (section 13.4). Macros, pins, power grid and clock tree are frozen for the
 ECO.
 
+In the R cycle of the early dependent, the port can already carry the next
+return, and an older load can still hold the head of the load-return buffer.
+The ECO therefore wakes a dependent in the cycle of the transfer only when
+lsu<g>_load_ready is high in that cycle, so that the return is captured, and
+the return will be the head of the buffer in the next cycle, because the
+buffer is empty or its only entry leaves. The bypass takes the base address
+from the buffer head in R and never from the port. In every other case the
+base wake-up stands and the dependent is picked one cycle later, as in the
+base. The runs that show these rules are listed in section 13.5.
+
 =============================
 13 Verification and sign-off
 =============================
@@ -940,6 +968,14 @@ mau           Montgomery products against the model beside multiply traffic, FP 
 hazards       write after write, results picked in their write cycle, late second sources
               and store data, and loads to registers that differ in one bit of their number
 branches      one thread a group, with ops arriving around every redirect
+credits_late  a front end that leaves reset at edge 16 of the Nosing-EXU Interface,
+              section 8, the latest it may, and must still receive both credits of every
+              thread
+slot_hold     three threads of a group sending independent FP adds at full rate while
+              the fourth sends an integer op and a load, each of which must complete
+              within the bound of section 4, in both groups
+load_order    loads of one thread returning in the opposite order of their picks, each
+              completion carrying its own front-end tag, in both groups and for FP loads
 ============  ==============================================================================
 
 Loads from one address region return 32 special FP values chosen by address
@@ -1073,3 +1109,26 @@ The base revision is signed off. The following work is still open:
 * The ECO provisions of section 12 that the flow does not yet make: lower
   density beside the integer banks, spare gates there, room on the nearby
   clock leaves and local re-stitching of the scan chains.
+
+13.5 ECO test plan
+------------------
+
+The ECO revision is not built yet. Its testbench is to add the runs of Table 31
+to those of Table 28, and its sign-off repeats every check of section 13.3.
+
+====================  ==========================================================================
+Case                  Expected outcome
+====================  ==========================================================================
+single return         a load returns into an empty buffer and its dependent store is picked in
+                      the cycle of the transfer, so load-to-address takes two cycles
+back to back          loads A and B return in consecutive cycles, each with a dependent store,
+                      and each store's address is formed from its own load's data
+queued return         load A returns while an older load still waits at the buffer head for its
+                      write slot, so the dependent of A is woken by the base rule and gets A's
+                      data
+held return           the LSU holds a return on the port while lsu<g>_load_ready is low, and
+                      no dependent is woken before the cycle that captures it
+abstract              the LEF abstract of the ECO revision passes the same abstract check as
+                      the base (section 10.7), with every reserved M7 track open and every
+                      other M7 track obstructed
+====================  ==========================================================================
