@@ -150,8 +150,25 @@ module exu_ibuf
   logic [3:0][1:0]            owed_idle;
   logic [3:0][1:0]            owed_popped;
   logic                       overflow_q;
+  logic [3:0]                 grant_wait_q;
+  logic                       grant_open;
 
   assign fe_entry = {dec, fe_op};
+
+  // --------------------------------------------------------------------------
+  // First credit grant
+  // --------------------------------------------------------------------------
+  // The front end synchronizes core_rst_n on its own and can leave reset some
+  // cycles after the cluster, so the first credits wait CREDIT_WAIT cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_wait_q <= 4'(CREDIT_WAIT);
+    end else if (!grant_open) begin
+      grant_wait_q <= grant_wait_q - 4'd1;
+    end
+  end
+
+  assign grant_open = (grant_wait_q == 4'd0);
 
   for (genvar t = 0; t < 4; t++) begin : g_thread
     logic               gclk0;
@@ -169,7 +186,7 @@ module exu_ibuf
 
     // Credits owed back to the front end. A pick adds one, and the pick
     // selects last, because it comes late in the cycle.
-    assign owed_drained[t] = owed_q[t] - {1'b0, owed_q[t] != 2'd0};
+    assign owed_drained[t] = owed_q[t] - {1'b0, (owed_q[t] != 2'd0) & grant_open};
     assign discarded[t]    = {1'b0, valid0_q[t]} + {1'b0, valid1_q[t]} + {1'b0, arrive[t] & ~full[t]};
     assign owed_idle[t]    = discard[t] ? (owed_drained[t] + discarded[t]) : owed_drained[t];
     assign owed_popped[t]  = owed_drained[t] + 2'd1;
@@ -184,7 +201,7 @@ module exu_ibuf
         valid0_q[t] <= ~discard[t] & (valid0_kept[t] | accept[t]);
         valid1_q[t] <= ~discard[t] & ((valid1_q[t] & ~pop[t]) | load1[t]);
         owed_q[t]   <= (pop[t] & ~discard[t]) ? owed_popped[t] : owed_idle[t];
-        credit_q[t] <= (owed_q[t] != 2'd0);
+        credit_q[t] <= (owed_q[t] != 2'd0) & grant_open;
       end
     end
 

@@ -70,6 +70,14 @@ module exu_pick
 );
 
   localparam int DEPTH  = SCHED_DEPTH;
+
+  // slot hold: the held latencies, ALU to FMUL, shorter than each latency
+  localparam logic [4:0] HOLD_BELOW_SPAD = {1'b0, 1'b0, 1'b0, 1'b0, LAT_ALU < LAT_SPAD};
+  localparam logic [4:0] HOLD_BELOW_FADD = {1'b0, 1'b0, 1'b0, LAT_SPAD < LAT_FADD, LAT_ALU < LAT_FADD};
+  localparam logic [4:0] HOLD_BELOW_IMUL = {1'b0, 1'b0, LAT_FADD < LAT_IMUL, LAT_SPAD < LAT_IMUL,
+                                            LAT_ALU < LAT_IMUL};
+  localparam logic [4:0] HOLD_BELOW_FMUL = {1'b0, LAT_IMUL < LAT_FMUL, LAT_FADD < LAT_FMUL,
+                                            LAT_SPAD < LAT_FMUL, LAT_ALU < LAT_FMUL};
   localparam int MUL_D  = MUL_START + INT_MUL_PASSES - 1;
 
   // bypass select bits
@@ -325,6 +333,9 @@ module exu_pick
     logic [3:0]         ready_base;
     logic [3:0]         ready_sleep;
     logic [3:0]         ready_wakeup;
+    logic [3:0]         held_sleep;
+    logic [3:0]         held_wakeup;
+    logic [4:0]         hold_q;
     logic [3:0][2:0]    sel1_sleep;
     logic [3:0][2:0]    sel1_wakeup;
     logic [3:0][2:0]    sel2_sleep;
@@ -349,6 +360,8 @@ module exu_pick
       logic                 slot_ok;
       logic                 unit_ok;
       logic                 blocked;
+      logic                 later_held;
+      logic                 others_ok;
       logic                 alu_hit1;
       logic                 alu_hit2;
       logic                 wp_hit1;
@@ -391,10 +404,25 @@ module exu_pick
       // registers.
       assign blocked = |branch_block_q[t];
 
-      assign ready_base[t]   = head_valid[I] & thread_enable[I] & ~blocked & slot_ok & unit_ok;
+      // An op held by its slot in the last cycle keeps the ops that would
+      // complete after it waiting. Loads and MAU ops have no fixed latency
+      // and wait for any held op.
+      assign later_held = (dec[DEC_LAT_SPAD] & (|(hold_q & HOLD_BELOW_SPAD)))
+                        | (dec[DEC_LAT_FADD] & (|(hold_q & HOLD_BELOW_FADD)))
+                        | (dec[DEC_LAT_IMUL] & (|(hold_q & HOLD_BELOW_IMUL)))
+                        | (dec[DEC_LAT_FMUL] & (|(hold_q & HOLD_BELOW_FMUL)))
+                        | ((dec[DEC_LOAD] | dec[DEC_MAU]) & (|hold_q));
+
+      assign others_ok       = head_valid[I] & thread_enable[I] & ~blocked & unit_ok & ~later_held;
+      assign ready_base[t]   = others_ok & slot_ok;
       assign ready_sleep[t]  = ready_base[t] & ~pend1 & ~pend2 & ~pendd;
       assign ready_wakeup[t] = ready_base[t] & ~(pend1 & ~lh_hit1) & ~(pend2 & ~lh_hit2)
                                & ~(pendd & ~lh_hitd);
+
+      // ready but for the completion slot
+      assign held_sleep[t]  = others_ok & ~slot_ok & ~pend1 & ~pend2 & ~pendd;
+      assign held_wakeup[t] = others_ok & ~slot_ok & ~(pend1 & ~lh_hit1) & ~(pend2 & ~lh_hit2)
+                              & ~(pendd & ~lh_hitd);
 
       // bypass selects: ALU output, write port now, write port last cycle
       assign cs1_id   = {cs_fp_q[1], cs_thread_q[1], cs_rd_q[1]};
@@ -502,6 +530,29 @@ module exu_pick
     logic wakeup_select;
 
     assign wakeup_select = wakeup_select_q;
+
+    // ------------------------------------------------------------------------
+    // Slot hold, by latency of the held ops
+    // ------------------------------------------------------------------------
+    logic [3:0] held;
+    logic [4:0] hold_next;
+
+    assign held = wakeup_select ? held_wakeup : held_sleep;
+
+    always_comb begin
+      hold_next = '0;
+      for (int t = 0; t < 4; t++) begin
+        hold_next = hold_next | ({5{held[t]}} & head_dec[4*g+t][DEC_LAT_FMUL:DEC_LAT_ALU]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_q <= '0;
+      end else begin
+        hold_q <= hold_next;
+      end
+    end
 
     assign cand[g]        = wakeup_select ? cand_wakeup    : cand_sleep;
     assign raddr_a[g]     = wakeup_select ? raddr_a_wakeup : raddr_a_sleep;

@@ -124,6 +124,7 @@ package exu_pkg;
   // Core pipeline sizes
   // --------------------------------------------------------------------------
   localparam int REQ_CREDITS  = 4;
+  localparam int CREDIT_WAIT  = 14;
   localparam int LOAD_ENTRIES = 3;
   localparam int LOAD_SLOTS   = 16;
   localparam int SCHED_DEPTH  = (LAT_FMUL > LAT_IMUL) ? LAT_FMUL : LAT_IMUL;
