@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=mau",
       "+test=hazards",
-      "+test=branches"
+      "+test=branches",
+      "+test=slot_hold"
     ]
   },
   "spec": "doc/spec.rst",

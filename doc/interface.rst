@@ -354,7 +354,8 @@ one's write, so a tag names exactly one load. The request tag carries no
 front-end tag. The pick keeps the front-end tag of each outstanding load
 beside its request tag, in one of the LOAD_SLOTS entries of its group, and the
 load's completion returns that front-end tag, in whatever order the loads
-return.
+return. The buffer is first in, first out, so the loads of a group complete in
+the order of their transfers.
 
 lsu<g>_load_ready is registered. It is low in reset and rises after edge 2 of
 section 8, before any request can have been sent. It is high in a cycle when

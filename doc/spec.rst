@@ -957,7 +957,10 @@ Run           Covers
 ============  ==============================================================================
 workload      figures of table 7, then every unit for switching activity
 random        mixed traffic on every unit with back-pressure, seeds 1 and 2
-reset_core    core_rst_n alone in traffic, with an access in the first cycle after it
+reset_core    core_rst_n alone in traffic, with an access in the first cycle after it, and
+              a front end that leaves reset at edge 16 of the Nosing-EXU Interface,
+              section 8, the latest it may, and must still receive both credits of every
+              thread, at power-up and at the reset in traffic
 reset_ahb     hresetn alone in traffic, with an access in the first cycle after it
 enables       thread enables changed under load
 backpressure  every valid and ready port held off
@@ -966,16 +969,13 @@ mau           Montgomery products against the model beside multiply traffic, FP 
               operands and results that round into the next binade, and one-word MAU ops
               that finish while loads return and FP adds fill the completion slots
 hazards       write after write, results picked in their write cycle, late second sources
-              and store data, and loads to registers that differ in one bit of their number
+              and store data, loads to registers that differ in one bit of their number,
+              and loads of one thread returning newest first, each completion carrying its
+              own front-end tag, in both groups and for FP loads
 branches      one thread a group, with ops arriving around every redirect
-credits_late  a front end that leaves reset at edge 16 of the Nosing-EXU Interface,
-              section 8, the latest it may, and must still receive both credits of every
-              thread
 slot_hold     three threads of a group sending independent FP adds at full rate while
-              the fourth sends an integer op and a load, each of which must complete
+              the fourth sends an integer op and two loads, each of which must complete
               within the bound of section 4, in both groups
-load_order    loads of one thread returning in the opposite order of their picks, each
-              completion carrying its own front-end tag, in both groups and for FP loads
 ============  ==============================================================================
 
 Loads from one address region return 32 special FP values chosen by address

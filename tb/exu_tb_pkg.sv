@@ -101,8 +101,15 @@ package exu_tb_pkg;
   localparam int ERROR_WINDOW    = 40;
   localparam int ENABLE_GRACE    = 6;
   localparam int RESET_SETTLE    = 4;
-  localparam int GRANT_LIMIT     = 8;
   localparam int STALL_LIMIT     = 3000;
+
+  // Edges after the release of core_rst_n, counted from the first edge that
+  // samples it high as edge 0: the two credit grants follow edges 16 and 17,
+  // lsu<g>_load_ready rises after edge 2, and the front end must have left
+  // reset by edge 16.
+  localparam int GRANT_EDGE      = 16;
+  localparam int LOAD_READY_EDGE = 2;
+  localparam int FRONT_END_EDGE  = 16;
 
   // --------------------------------------------------------------------------
   // Pseudo-random numbers, the same in every simulator
@@ -165,9 +172,20 @@ package exu_tb_pkg;
     bit         reset_flushed;
     int         grant_count [GROUPS];
     int         grant_first [GROUPS];
+    bit         grant_fault [GROUPS];
     int         first_send_after_reset;
     int         first_grant_after_reset;
     bit         armed;
+
+    // Front end held in reset through this edge of the release, so that it
+    // ignores fe<g>_credit in every cycle that ends at or before it; -1 when
+    // it leaves reset with the cluster.
+    int         front_end_reset_edge;
+    int         counted_credits [THREADS];
+    int         lost_credits [THREADS];
+    int         lost_first;
+    int         lost_last;
+    bit         credits_lost;
 
     // front end, per thread
     int         credits [THREADS];
@@ -220,6 +238,14 @@ package exu_tb_pkg;
     int               hold_left [GROUPS];
     bit               load_ready_fell [GROUPS];
     bit               req_ready_low_seen [GROUPS];
+    bit               return_hold [GROUPS];
+    bit               return_newest_first;
+    int               return_spacing;
+
+    // real loads of each port in the order of their transfers, checked
+    // against the order of their completions when check_return_order is set
+    bit               check_return_order;
+    int               returned_keys [GROUPS][$];
 
     // error status
     logic [ERR_SOURCES-1:0] err_expected;
@@ -269,10 +295,19 @@ package exu_tb_pkg;
       armed = 1'b0;
       first_send_after_reset = -1;
       first_grant_after_reset = -1;
+      front_end_reset_edge = -1;
+      lost_first = -1;
+      lost_last = -1;
+      credits_lost = 1'b0;
+      return_newest_first = 1'b0;
+      return_spacing = 0;
+      check_return_order = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
         drv[g] = '0;
         grant_count[g] = 0;
         grant_first[g] = 0;
+        grant_fault[g] = 1'b0;
+        return_hold[g] = 1'b0;
         round_robin[g] = 0;
         stall_left[g] = 0;
         hold_left[g] = 0;
@@ -295,6 +330,8 @@ package exu_tb_pkg;
         inject_overflow[t] = 1'b0;
         last_redirect_cycle[t] = -100;
         last_key[t] = -1;
+        counted_credits[t] = 0;
+        lost_credits[t] = 0;
         right_path_watch[t] = -1;
         for (int k = 0; k < 64; k++) begin
           tag_busy[t][k] = 1'b0;
@@ -1245,7 +1282,7 @@ package exu_tb_pkg;
       end
 
       // load return, held until taken
-      if (drv[group].load_valid) begin
+      if (drv[group].load_valid || return_hold[group]) begin
         return;
       end
       if (hold_left[group] > 0) begin
@@ -1268,7 +1305,7 @@ package exu_tb_pkg;
       if (due_count == 0) begin
         return;
       end
-      choice = rng.below(due_count);
+      choice = return_newest_first ? due_count - 1 : rng.below(due_count);
       for (int i = 0; i < pending[group].size(); i++) begin
         if (pending[group][i].due <= when) begin
           if (choice == 0) begin
@@ -1299,47 +1336,123 @@ package exu_tb_pkg;
     // ------------------------------------------------------------------------
     // Checks of one sampled cycle
     // ------------------------------------------------------------------------
+    // The pin rises just after the edge that opens reset_release_cycle, so
+    // the edge that closes that cycle is edge 0 of the release.
+    function int cycle_after_edge(int edge_number);
+      return reset_release_cycle + 1 + edge_number;
+    endfunction
+
     function void check_credits(int group, group_out_t o);
       int thread;
+      int grant_cycle;
+      bit grant;
+      bit front_end_in_reset;
       bit allowed;
       if ($isunknown(o.credit)) begin
         fail($sformatf("group %0d: credit unknown (%b)", group, o.credit));
         return;
       end
+
+      // both grants of a release, in exactly their cycles
+      grant = 1'b0;
+      grant_cycle = cycle_after_edge(GRANT_EDGE) + grant_count[group];
+      if (grant_count[group] < 2 && (o.credit != '0 || cycle >= grant_cycle)) begin
+        if (o.credit !== 4'hF || cycle != grant_cycle) begin
+          if (!grant_fault[group]) begin
+            fail($sformatf("group %0d: credit %b in cycle %0d, after edge %0d of the reset release; the grants are 1111 in cycles %0d and %0d, after edges %0d and %0d, with no credit before",
+                           group, o.credit, cycle, cycle - cycle_after_edge(0), cycle_after_edge(GRANT_EDGE),
+                           cycle_after_edge(GRANT_EDGE + 1), GRANT_EDGE, GRANT_EDGE + 1));
+          end
+          grant_fault[group] = 1'b1;
+        end
+        if (o.credit == '0) begin
+          grant_count[group] = 2;
+        end else begin
+          grant = 1'b1;
+          if (grant_count[group] == 0) begin
+            grant_first[group] = cycle;
+            if (first_grant_after_reset < 0) begin
+              first_grant_after_reset = cycle;
+            end
+          end
+          grant_count[group]++;
+        end
+      end
       if (o.credit == '0) begin
         return;
       end
-      if (grant_count[group] < 2) begin
-        if (o.credit !== 4'hF || (grant_count[group] == 1 && cycle != grant_first[group] + 1)) begin
-          fail($sformatf("group %0d: credit grant after reset is %b in cycle %0d, expected 1111 in two cycles",
-                         group, o.credit, cycle));
-        end
-        if (grant_count[group] == 0) begin
-          grant_first[group] = cycle;
-          if (first_grant_after_reset < 0) begin
-            first_grant_after_reset = cycle;
-          end
-        end
-        grant_count[group]++;
-      end
+
+      front_end_in_reset = front_end_reset_edge >= 0 && cycle < cycle_after_edge(front_end_reset_edge);
       for (int i = 0; i < GROUP_THREADS; i++) begin
         if (o.credit[i]) begin
           thread = group * GROUP_THREADS + i;
-          credits[thread]++;
-          if (verbose) begin
-            $display("%0d: credit thread %0d", cycle, thread);
-          end
           progress_cycle = cycle;
-          if (credits[thread] > 2) begin
-            fail($sformatf("thread %0d: credit returned with none outstanding (%0d held)",
-                           thread, credits[thread]));
+          if (front_end_in_reset) begin
+            lost_credits[thread]++;
+            if (lost_first < 0) begin
+              lost_first = cycle;
+            end
+            lost_last = cycle;
+            if (verbose) begin
+              $display("%0d: credit thread %0d lost, front end in reset", cycle, thread);
+            end
+          end else begin
+            credits[thread]++;
+            counted_credits[thread]++;
+            if (verbose) begin
+              $display("%0d: credit thread %0d", cycle, thread);
+            end
+            if (credits[thread] > 2) begin
+              fail($sformatf("thread %0d: credit returned with none outstanding (%0d held)",
+                             thread, credits[thread]));
+            end
           end
           allowed = enable_mask[thread] || cycle <= enable_change_cycle + ENABLE_GRACE ||
-                    cycle <= last_redirect_cycle[thread] + 2 || grant_count[group] <= 2 && cycle <= grant_first[group] + 1;
+                    cycle <= last_redirect_cycle[thread] + 2 || grant;
           if (!allowed) begin
             fail($sformatf("thread %0d: credit returned while the thread is disabled", thread));
           end
         end
+      end
+    endfunction
+
+    // A front end that left reset as late as allowed still holds both
+    // credits of every thread after the second grant.
+    function void check_front_end_credits();
+      string threads;
+      string held;
+      int    lost;
+      threads = "";
+      held = "";
+      lost = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        lost += lost_credits[t];
+        if (counted_credits[t] < 2) begin
+          threads = {threads, $sformatf(" %0d", t)};
+          held = {held, $sformatf(" %0d", counted_credits[t])};
+        end
+      end
+      if (threads == "") begin
+        return;
+      end
+      credits_lost = 1'b1;
+      if (lost == 0) begin
+        fail($sformatf("threads%s hold%s of their 2 credits in cycle %0d, after the grant cycles; no credit was shown while the front end was in reset",
+                       threads, held, cycle));
+      end else begin
+        fail($sformatf("threads%s hold%s of their 2 credits in cycle %0d, after the grant cycles; %0d credits shown in %s, while the front end was in reset through edge %0d, were lost",
+                       threads, held, cycle, lost,
+                       lost_first == lost_last ? $sformatf("cycle %0d", lost_first) :
+                                                 $sformatf("cycles %0d to %0d", lost_first, lost_last),
+                       front_end_reset_edge));
+      end
+    endfunction
+
+    function void check_load_ready_rise(int group, group_out_t o);
+      if (cycle == cycle_after_edge(LOAD_READY_EDGE - 1) && o.load_ready !== 1'b0 ||
+          cycle == cycle_after_edge(LOAD_READY_EDGE) && o.load_ready !== 1'b1) begin
+        fail($sformatf("group %0d: load ready %b in cycle %0d, after edge %0d of the reset release; it is low after edge %0d and high after edge %0d",
+                       group, o.load_ready, cycle, cycle - cycle_after_edge(0), LOAD_READY_EDGE - 1, LOAD_READY_EDGE));
       end
     endfunction
 
@@ -1379,6 +1492,30 @@ package exu_tb_pkg;
       end
     endfunction
 
+    // Loads complete in the order in which their data was taken, because
+    // only the head of the load-return buffer claims a write.
+    function void check_load_order(int group, int key);
+      int position;
+      int expected;
+      position = -1;
+      for (int i = 0; i < returned_keys[group].size(); i++) begin
+        if (returned_keys[group][i] == key) begin
+          position = i;
+          break;
+        end
+      end
+      if (position < 0) begin
+        return;
+      end
+      expected = returned_keys[group][0];
+      if (position != 0) begin
+        fail($sformatf("group %0d: load of thread %0d tag %0d completed, expected thread %0d tag %0d, whose data was taken first (cycle %0d, then cycle %0d)",
+                       group, key / 64, key % 64, expected / 64, expected % 64, return_cycle_of[expected],
+                       return_cycle_of[key]));
+      end
+      returned_keys[group].delete(position);
+    endfunction
+
     function void check_completion(int group, group_out_t o);
       int thread;
       int key;
@@ -1410,6 +1547,9 @@ package exu_tb_pkg;
       end
       if (outstanding[key].is_load && !outstanding[key].returned) begin
         fail($sformatf("thread %0d tag %0d: load completed before its data returned", thread, o.complete_tag));
+      end
+      if (outstanding[key].is_load) begin
+        check_load_order(group, key);
       end
       if (outstanding[key].error >= 0) begin
         err_pending[outstanding[key].error]--;
@@ -1493,12 +1633,18 @@ package exu_tb_pkg;
           end else begin
             outstanding[pending[group][i].key].returned = 1'b1;
             return_cycle_of[pending[group][i].key] = cycle;
+            if (check_return_order) begin
+              returned_keys[group].push_back(pending[group][i].key);
+            end
           end
           pending[group].delete(i);
           break;
         end
       end
       drv[group].load_valid = 1'b0;
+      if (return_spacing > 0) begin
+        hold_left[group] = return_spacing;
+      end
     endfunction
 
     // outputs of a cluster in reset
@@ -1547,9 +1693,17 @@ package exu_tb_pkg;
       counts_at_flush[5] = fmul_sent;
       counts_at_flush[6] = count_lsu[0];
       counts_at_flush[7] = count_lsu[1];
+      for (int t = 0; t < THREADS; t++) begin
+        counted_credits[t] = 0;
+        lost_credits[t] = 0;
+      end
+      lost_first = -1;
+      lost_last = -1;
       for (int g = 0; g < GROUPS; g++) begin
         pending[g].delete();
+        returned_keys[g].delete();
         grant_count[g] = 0;
+        grant_fault[g] = 1'b0;
         count_completions[g] = 0;
         count_redirects[g] = 0;
         count_lsu[g] = 0;
@@ -1598,10 +1752,12 @@ package exu_tb_pkg;
           check_request(g, o[g]);
           check_redirect(g, o[g]);
           check_completion(g, o[g]);
-          if (settled && grant_count[g] == 0 && cycle > reset_release_cycle + GRANT_LIMIT) begin
-            fail($sformatf("group %0d: no credit grant within %0d cycles of the reset", g, GRANT_LIMIT));
-            grant_count[g] = 2;
+          if (settled) begin
+            check_load_ready_rise(g, o[g]);
           end
+        end
+        if (settled && front_end_reset_edge >= 0 && cycle == cycle_after_edge(GRANT_EDGE + 1)) begin
+          check_front_end_credits();
         end
       end
       if (quiet) begin

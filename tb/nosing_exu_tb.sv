@@ -21,9 +21,11 @@ module nosing_exu_tb;
   localparam logic [11:0] REG_COUNT      = 12'h020;
   localparam logic [31:0] ID_VALUE       = 32'h4E58_0001;
 
-  localparam int WINDOW      = 1000;
-  localparam int WARMUP      = 150;
-  localparam int DRAIN_LIMIT = 6000;
+  localparam int WINDOW        = 1000;
+  localparam int WARMUP        = 150;
+  localparam int DRAIN_LIMIT   = 6000;
+  localparam int STREAM_CYCLES = 200;
+  localparam int ORDER_LOADS   = 6;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -688,6 +690,37 @@ module nosing_exu_tb;
   // ==========================================================================
   // reset_core: core_rst_n alone in traffic
   // ==========================================================================
+  // The bench front end of this run stays in reset through edge
+  // FRONT_END_EDGE of every release of core_rst_n, the latest that the
+  // interface allows, so a credit shown earlier is lost. The run selects it
+  // before the power-up release.
+  task automatic check_first_send(string what);
+    while (env.cycle <= env.cycle_after_edge(GRANT_EDGE + 1) + 1) begin
+      @(posedge core_clk);
+    end
+    if (!env.credits_lost && env.first_send_after_reset != env.first_grant_after_reset + 1) begin
+      env.fail($sformatf("%s: front end did not send in the first cycle after the grant (grant %0d, send %0d)",
+                         what, env.first_grant_after_reset, env.first_send_after_reset));
+    end
+    $display("note: %s: released in cycle %0d, front end out of reset from cycle %0d, first grant %0d, first send %0d",
+             what, env.reset_release_cycle, env.cycle_after_edge(FRONT_END_EDGE), env.first_grant_after_reset,
+             env.first_send_after_reset);
+  endtask
+
+  // every thread that holds its credits completes ops
+  task automatic check_progress(string what, int unsigned done_before [THREADS]);
+    string idle;
+    idle = "";
+    for (int t = 0; t < THREADS; t++) begin
+      if (env.counted_credits[t] >= 2 && env.thread_done[t] == done_before[t]) begin
+        idle = {idle, $sformatf(" %0d", t)};
+      end
+    end
+    if (idle != "") begin
+      env.fail($sformatf("%s: threads%s received their credits but completed nothing", what, idle));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] held [8];
     logic [31:0] copy [8];
@@ -695,12 +728,16 @@ module nosing_exu_tb;
     int          snap_id;
     int          enable_id;
     int unsigned low [8];
+    int unsigned done_before [THREADS];
 
     env.mau_thread = 2;
     env.ready_percent = 90;
     env.delay_max = 15;
     env.set_mix_all(MIX_RANDOM);
+    check_first_send("power-up reset");
+    done_before = env.thread_done;
     core_cycles(300);
+    check_progress("power-up reset", done_before);
     set_enables(8'hF7);
     env.add_op(0, env.illegal_op(0));
     env.add_op(5, env.illegal_op(11));
@@ -766,14 +803,19 @@ module nosing_exu_tb;
       end
     end
     expect_register(REG_THREAD_EN, 32'h0000_00FF, "THREAD_EN written in the first cycle after core reset");
-    if (env.first_grant_after_reset < 0 || env.first_send_after_reset != env.first_grant_after_reset + 1) begin
-      env.fail($sformatf("front end did not send in the first cycle after the grant (grant %0d, send %0d)",
-                         env.first_grant_after_reset, env.first_send_after_reset));
-    end
+    check_first_send("core reset in traffic");
 
+    done_before = env.thread_done;
     core_cycles(600);
+    check_progress("core reset in traffic", done_before);
     snapshot_bounded(held);
     env.set_mix_all(MIX_NONE);
+
+    // threads that lost their credits can never drain
+    if (env.credits_lost) begin
+      $display("note: credits were lost, so the register dump and final checks are left out");
+      finish_run();
+    end
   endtask
 
   // ==========================================================================
@@ -1130,8 +1172,96 @@ module nosing_exu_tb;
   endtask
 
   // ==========================================================================
-  // hazards: write after write and results picked in their write cycle
+  // hazards: write after write, results picked in their write cycle, load order
   // ==========================================================================
+  // Loads of one thread a group return newest first, and each completion
+  // must carry its own thread and tag, in the order of the returns.
+  task automatic load_order_phase();
+    int lane [GROUPS];
+    int keys [GROUPS][ORDER_LOADS];
+    int waited;
+    int transfer;
+    int done;
+
+    lane = '{2, 6};
+    env.check_return_order = 1'b1;
+    env.return_newest_first = 1'b1;
+    env.fixed_delay = 1;
+
+    // returns spaced so that each is alone in the buffer, then back to back
+    for (int round = 0; round < 2; round++) begin
+      env.return_spacing = (round == 0) ? SCHED_DEPTH + 4 : 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        env.return_hold[g] = 1'b1;
+      end
+
+      // integer and FP registers 20 to 22, each load sent on its own
+      for (int i = 0; i < ORDER_LOADS; i++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          env.add_op(lane[g], env.op_load(20 + i / 2, 1'(i % 2), 3, 64'(round * 256 + i * 8)));
+        end
+        while (env.plan[lane[0]].size() != 0 || env.plan[lane[1]].size() != 0) begin
+          @(posedge core_clk);
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+          keys[g][i] = env.last_key[lane[g]];
+        end
+      end
+
+      // readers of every loaded register, waiting at the buffer head
+      for (int g = 0; g < GROUPS; g++) begin
+        env.add_op(lane[g], env.op_reg(UNIT_ALU, ALU_ADD, 23, 20, 21));
+        env.add_op(lane[g], env.op_store(23, 1'b0, 3, 64'(round * 256 + 128)));
+        env.add_op(lane[g], env.op_reg(UNIT_FADD, FADD_ADD, 23, 20, 22));
+        env.add_op(lane[g], env.op_store(23, 1'b1, 3, 64'(round * 256 + 136)));
+        for (int i = 0; i < ORDER_LOADS; i++) begin
+          env.add_op(lane[g], env.op_store(20 + i / 2, 1'(i % 2), 3, 64'(round * 256 + 144 + i * 8)));
+        end
+      end
+
+      // every request out before the first return
+      waited = 0;
+      while ((env.pending[0].size() != ORDER_LOADS || env.pending[1].size() != ORDER_LOADS) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 200) begin
+        env.fail($sformatf("load requests not all sent within 200 cycles (%0d and %0d of %0d waiting)",
+                           env.pending[0].size(), env.pending[1].size(), ORDER_LOADS));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        env.return_hold[g] = 1'b0;
+      end
+      wait_quiescent(DRAIN_LIMIT, "loads returned newest first");
+
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < ORDER_LOADS; i++) begin
+          transfer = env.return_cycle_of[keys[g][i]];
+          done = env.complete_cycle_of[keys[g][i]];
+          if (i + 1 < ORDER_LOADS && transfer <= env.return_cycle_of[keys[g][i + 1]]) begin
+            env.fail($sformatf("group %0d: load %0d returned in cycle %0d, not after load %0d (cycle %0d)",
+                               g, i, transfer, i + 1, env.return_cycle_of[keys[g][i + 1]]));
+          end
+          if (round == 0 && (done < transfer + 2 || done > transfer + 1 + SCHED_DEPTH)) begin
+            env.fail($sformatf("group %0d: load of thread %0d tag %0d completed in cycle %0d, data taken in cycle %0d; expected cycles %0d to %0d",
+                               g, lane[g], keys[g][i] % 64, done, transfer, transfer + 2, transfer + 1 + SCHED_DEPTH));
+          end
+        end
+        $display("note: round %0d group %0d: loads returned in cycles %0d %0d %0d %0d %0d %0d, completed in %0d %0d %0d %0d %0d %0d",
+                 round, g, env.return_cycle_of[keys[g][0]], env.return_cycle_of[keys[g][1]],
+                 env.return_cycle_of[keys[g][2]], env.return_cycle_of[keys[g][3]],
+                 env.return_cycle_of[keys[g][4]], env.return_cycle_of[keys[g][5]],
+                 env.complete_cycle_of[keys[g][0]], env.complete_cycle_of[keys[g][1]],
+                 env.complete_cycle_of[keys[g][2]], env.complete_cycle_of[keys[g][3]],
+                 env.complete_cycle_of[keys[g][4]], env.complete_cycle_of[keys[g][5]]);
+      end
+    end
+    env.return_spacing = 0;
+    env.return_newest_first = 1'b0;
+    env.check_return_order = 1'b0;
+    env.fixed_delay = -1;
+  endtask
+
   task automatic test_hazards();
     int t;
     int r;
@@ -1270,6 +1400,10 @@ module nosing_exu_tb;
       end
     end
     env.fixed_delay = -1;
+
+    // loads returned in the opposite order of their requests
+    env.ready_percent = 100;
+    load_order_phase();
   endtask
 
   // ==========================================================================
@@ -1336,6 +1470,105 @@ module nosing_exu_tb;
     end
   endtask
 
+  // ==========================================================================
+  // slot_hold: an integer op and a load beside a stream of FP adds
+  // ==========================================================================
+  // Threads 1 to 3 of the group send independent FP adds, one picked each
+  // cycle, while thread 0 sends a single op. The op is at its buffer head,
+  // and held by its slot at the latest, in the cycle after it arrives.
+  task automatic slot_hold_case(int group, op_fields_t f, string name);
+    logic [7:0]  stream_mask;
+    int          lone;
+    int          start_cycle;
+    int unsigned start_count;
+    int          key;
+    int          arrival;
+    int          latest;
+    int          transfer;
+    int          done;
+
+    // The front-end port is busy every cycle once the stream runs, so the
+    // FP add threads fill both buffer entries while disabled. Otherwise the
+    // single op's own send leaves a gap in the stream.
+    lone = group * GROUP_THREADS;
+    stream_mask = 8'b0000_1110 << lone;
+    set_enables(8'hFF & ~stream_mask);
+    for (int i = 1; i < GROUP_THREADS; i++) begin
+      env.mix[lone + i] = MIX_FADD;
+    end
+    while (env.credits[lone + 1] != 0 || env.credits[lone + 2] != 0 || env.credits[lone + 3] != 0) begin
+      @(posedge core_clk);
+    end
+    set_enables(8'hFF);
+    core_cycles(40);
+    start_count = env.count_completions[group];
+    start_cycle = env.cycle;
+    core_cycles(40);
+    if (env.count_completions[group] - start_count != env.cycle - start_cycle) begin
+      env.fail($sformatf("group %0d: FP add stream completed %0d ops in %0d cycles, not one a cycle",
+                         group, env.count_completions[group] - start_count, env.cycle - start_cycle));
+    end
+
+    env.add_op(lone, f);
+    while (env.plan[lone].size() != 0) begin
+      @(posedge core_clk);
+    end
+    key = env.last_key[lone];
+    arrival = env.send_cycle_of[key];
+    while (env.outstanding[key].valid && env.cycle < arrival + STREAM_CYCLES) begin
+      @(posedge core_clk);
+    end
+    done = env.complete_cycle_of[key];
+
+    if (f.unit == UNIT_LOAD) begin
+      transfer = env.return_cycle_of[key];
+      if (done < 0) begin
+        env.fail($sformatf("group %0d: %s of thread %0d arrived in cycle %0d and did not complete in %0d cycles of FP adds (data taken in cycle %0d)",
+                           group, name, lone, arrival, STREAM_CYCLES, transfer));
+      end else if (done < transfer + 2 || done > transfer + 1 + SCHED_DEPTH) begin
+        env.fail($sformatf("group %0d: %s of thread %0d completed in cycle %0d, data taken in cycle %0d; expected cycles %0d to %0d",
+                           group, name, lone, done, transfer, transfer + 2, transfer + 1 + SCHED_DEPTH));
+      end else begin
+        $display("note: group %0d: %s data taken in cycle %0d, completed in cycle %0d", group, name, transfer, done);
+      end
+    end else begin
+      latest = arrival + 1 + (SCHED_DEPTH - LAT_ALU + 1);
+      if (done < 0) begin
+        env.fail($sformatf("group %0d: %s of thread %0d arrived in cycle %0d and was not picked in %0d cycles of FP adds; it must be picked by cycle %0d",
+                           group, name, lone, arrival, STREAM_CYCLES, latest));
+      end else if (done - LAT_ALU > latest) begin
+        env.fail($sformatf("group %0d: %s of thread %0d arrived in cycle %0d and was picked in cycle %0d; it must be picked by cycle %0d",
+                           group, name, lone, arrival, done - LAT_ALU, latest));
+      end else begin
+        $display("note: group %0d: %s arrived in cycle %0d, picked in cycle %0d, bound %0d",
+                 group, name, arrival, done - LAT_ALU, latest);
+      end
+    end
+
+    // the stream lasts well beyond the bound either way
+    while (env.cycle < arrival + STREAM_CYCLES) begin
+      @(posedge core_clk);
+    end
+    for (int i = 1; i < GROUP_THREADS; i++) begin
+      env.mix[lone + i] = MIX_NONE;
+    end
+    wait_quiescent(DRAIN_LIMIT, name);
+  endtask
+
+  task automatic test_slot_hold();
+    for (int t = 0; t < THREADS; t++) begin
+      env.plan_init(t);
+    end
+    wait_quiescent(DRAIN_LIMIT, "register set-up");
+    env.fixed_delay = 12;
+    for (int g = 0; g < GROUPS; g++) begin
+      slot_hold_case(g, env.op_reg(UNIT_ALU, ALU_ADD, 20, 1, 2), "integer op");
+      slot_hold_case(g, env.op_load(21, 1'b0, 3, 64'(g * 8)), "load");
+      slot_hold_case(g, env.op_load(21, 1'b1, 4, 64'(g * 8 + 16)), "FP load");
+    end
+    env.fixed_delay = -1;
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -1347,6 +1580,9 @@ module nosing_exu_tb;
     irq_enable = '0;
     env = new(seed);
     env.verbose = $test$plusargs("verbose");
+    if (test_name == "reset_core") begin
+      env.front_end_reset_edge = FRONT_END_EDGE;
+    end
     void'($value$plusargs("max_failures=%d", env.max_failures));
     start_traffic();
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
@@ -1361,6 +1597,7 @@ module nosing_exu_tb;
       "mau":          test_mau();
       "hazards":      test_hazards();
       "branches":     test_branches();
+      "slot_hold":    test_slot_hold();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
