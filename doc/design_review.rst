@@ -16,7 +16,11 @@ netlists, and times the routed layout in both modes at SS, TT and FF. Placement
 figures come from the placement of the 45,893-cell netlist unless a run is
 named. Power and IR drop rest on a typical-only macro view, so they are
 estimates. The ECO revision has not been built yet, and the part of DR-5 that
-concerns it is still open.
+concerns it is still open. After the fixes of the second review (Table 2) the
+base was laid out and signed off again in signoff-3, where every testbench run
+of Table 1 passes again on the RTL and in gate-level simulation of both
+netlists. The layout figures of Table 1 are those of the first signed-off
+layout.
 
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | Finding              | Failing case                                 | Severity | Fix or reason                                | Covered by                   | Result                                 |
@@ -156,4 +160,64 @@ concerns it is still open.
 |                      |                                              |          | (800 ps path). lsu_load_tag is the other     |                              | final netlists, +67.8 ps at placement, |
 |                      |                                              |          | port input used before its register          |                              | and sign-off port timing passes        |
 |                      |                                              |          | (Nosing-EXU Interface, section 2.3).         |                              | (signoff-2)                            |
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+
+Second review
+=============
+
+A second review of the plan worked five more cases through it, each with a
+failing case against the plan as written. Each case was then shown by a test or
+check on the design as it stood. Two failed there and were fixed at the cause,
+one had already been handled, one concerns the abstract, which already
+followed the requirement, and one concerns the ECO revision, which is not built
+yet, so its rule went into the specification and its cases into the ECO test
+plan. Table 2 gives the five cases. "Previous RTL" means the RTL of the base
+signed off in signoff-2.
+
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+| Finding              | Failing case                                 | Severity | Fix or reason                                | Covered by                   | Result                                 |
++======================+==============================================+==========+==============================================+==============================+========================================+
+| R2-1 Abstract closes | The plan's abstract shows the reserved M7    | serious  | The abstract leaves every reserved track     | abstract check (make         | base: 909 of 909 reserved tracks free  |
+| the reserved M7      | tracks as obstructions, so the top level     |          | open and obstructs each owned track over the | check-abstract)              | and 1,817 of 1,817 owned tracks        |
+| tracks               | cannot route a crossbar wire over the block. |          | die height (Nosing-EXU Specification,        |                              | obstructed (route-6), and the bad      |
+|                      | If only those tracks were marked, the top's  |          | section 10.7). The abstract check fails on a |                              | abstract is refused on both items. The |
+|                      | router would take the owned tracks instead   |          | blocked reserved track and on an owned track |                              | ECO revision's abstract is not built   |
+|                      | and short to the block's own M7 wires. Block |          | left open, and is to run on the abstract of  |                              | yet                                    |
+|                      | routing, DRC and LVS pass, and the fault     |          | each revision.                               |                              |                                        |
+|                      | shows at chip integration.                   |          |                                              |                              |                                        |
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+| R2-2 First credits   | Each block synchronizes core_rst_n on its    | serious  | The first grants wait CREDIT_WAIT (14)       | bench run reset_core, with a | the previous RTL lost all 16 credits   |
+| lost to a late front | own. The cluster leaves reset in cycle N and |          | cycles and come after edges 16 and 17 of the | front end that leaves reset  | at both resets. Passes on the current  |
+| end                  | grants its two credits per thread in N+1 and |          | release, and the interface requires the      | at edge 16 at power-up and   | RTL, and in gate-level simulation of   |
+|                      | N+2, while a front end with a deeper         |          | front end to have left reset by edge 16      | at a reset in traffic        | its netlists (signoff-3)               |
+|                      | synchronizer leaves reset in N+3, so it      |          | (Nosing-EXU Interface, sections 5.1 and 8).  |                              |                                        |
+|                      | holds no credit and no thread ever issues. A |          |                                              |                              |                                        |
+|                      | bench that releases both sides together      |          |                                              |                              |                                        |
+|                      | passes.                                      |          |                                              |                              |                                        |
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+| R2-3 FP adds lock an | Threads 1 to 3 of a group send independent   | serious  | An op held only by its completion slot holds | bench run slot_hold, in both | the previous RTL left the integer op   |
+| integer op out       | FP adds, one picked each cycle, and each     |          | back, in the next cycle, every op of its     | groups                       | unpicked through 200 cycles of FP      |
+|                      | reserves the completion slot six cycles on.  |          | group with a longer latency, and every load  |                              | adds. On the current RTL it is picked  |
+|                      | The integer op of thread 0 needs the slot    |          | and MAU op (Nosing-EXU Specification,        |                              | 5 cycles after it arrives, against a   |
+|                      | three cycles on, which the add picked three  |          | section 4). Loads and MAU completions        |                              | bound of 9, and loads complete 7       |
+|                      | cycles before already holds, so it waits as  |          | already claim the first free slot up to      |                              | cycles after their transfer. Passes in |
+|                      | long as the stream lasts. Separate integer   |          | SCHED_DEPTH ahead.                           |                              | gate-level simulation (signoff-3)      |
+|                      | and FP throughput runs pass.                 |          |                                              |                              |                                        |
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+| R2-4 ECO bypass      | Load A is accepted in cycle 0 and its        | serious  | The ECO wakes a dependent early only when    | ECO test plan (Nosing-EXU    | not built yet, with the ECO revision   |
+| takes another load's | dependent picked then. In R, cycle 1, the    |          | load_ready is high and the return will be    | Specification, section 13.5) |                                        |
+| data                 | port already carries load B, so a bypass     |          | the buffer head in the next cycle, and takes |                              |                                        |
+|                      | from the port gives B's data. With an older  |          | the data from that head in R. Otherwise the  |                              |                                        |
+|                      | load waiting at the buffer head, A is second |          | base wake-up stands (Nosing-EXU              |                              |                                        |
+|                      | and the head is wrong too. A load held by    |          | Specification, section 12).                  |                              |                                        |
+|                      | load_ready low would wake its dependent      |          |                                              |                              |                                        |
+|                      | before its data is captured.                 |          |                                              |                              |                                        |
++----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+| R2-5 Load completion | The load tag carries only register file,     | serious  | Already handled. The pick keeps the          | bench run hazards, with      | passes on the previous and the current |
+| without a front-end  | thread and register. Thread 0 loads r5 with  |          | front-end tag of each outstanding load       | loads of one thread returned | RTL, and in gate-level simulation      |
+| tag                  | tag 1 and r6 with tag 2, and r6 returns      |          | beside its request tag in one of the 16      | newest first in both groups  | (signoff-3)                            |
+|                      | first. Without a store of the front-end tags |          | entries of its group, and the completion     |                              |                                        |
+|                      | the completion cannot name tag 2, and one    |          | returns it (Nosing-EXU Interface, section    |                              |                                        |
+|                      | saved tag per thread passes single-load      |          | 5.5). The request tag is unchanged.          |                              |                                        |
+|                      | tests.                                       |          |                                              |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+

@@ -383,11 +383,13 @@ balanced leaves for the registers and the macros' rclk pins, because the read
 address ends the pick loop, and one early branch for the wclk pins (section
 11.3).
 
-The tree of the signed-off layout (run route-4) has 652 clock buffers. Table 11
+The tree of run route-4, the layout first signed off, has 652 clock buffers. Table 11
 gives its figures at SS and FF. The first five rows come from the project's
 clock report on that layout, which takes the arrival at a clock pin as the
 midpoint of its early and late arrival, derates included. The last two come
-from sign-off of the same layout (run signoff-2).
+from sign-off of the same layout (run signoff-2). The layout signed off after
+the second review (run route-6) has 566 clock buffers, and signoff-3 measured
+its figures of Table 30 (section 13.3).
 
 =========================================  ==============  ==============  ==============  ============
 Figure (ps)                                core_clk SS     core_clk FF     hclk SS         hclk FF
@@ -769,7 +771,7 @@ netlist, timed at SS with ideal clocks, 5% OCV, 35 ps of setup uncertainty and
 wires estimated from the placement. Its worst setup slack is +48.5 ps with no
 failing endpoint, and SLVT cells make up 6.3% of the cells.
 
-The signed-off layout was placed again from the same netlist with every port
+The first signed-off layout was placed again from the same netlist with every port
 buffer kept (run place-8). That placement missed by 6.7 ps on the path from
 fe1_op[75] into the pick's head pending registers, an input used before its
 register (section 4), and the repair after the clock tree recovered it. After
@@ -884,7 +886,7 @@ all, 93 um2), which adds about 14 ps at FF. The read side is clocked with the
 pick registers, and its shortest path (late select, address mux and row driver)
 meets hold at FF with about 60 ps, so no hold buffer goes on the pick loop.
 
-In the signed-off layout (run route-4) the wclk pins lead by 17 to 25 ps at FF
+In the first signed-off layout (run route-4) the wclk pins lead by 17 to 25 ps at FF
 (Table 11), which leaves 6 to 14 ps by the terms of Table 26. Hold repair runs
 at SS and FF with a margin of 5 ps, after the clock tree and again after global
 routing. Table 27 gives the buffers that it added in that run, from the logs of
@@ -907,7 +909,8 @@ buffers on the write side, far fewer than the channel plan leaves room for.
 Contrary to the estimate above, it put 13 on read addresses and read enables,
 which end the pick loop, and sign-off setup still passes with them. Sign-off
 hold passes with +20.3 ps at SS and +4.2 ps at FF (run signoff-2), both on
-paths from an fe port into a buffer entry. The margin at FF is thin.
+paths from an fe port into a buffer entry. The margin at FF is thin, and it was
++5.2 ps on the layout of run route-6 (signoff-3).
 
 ===================
 12 ECO provisions
@@ -1015,20 +1018,24 @@ fault put in. Table 29 gives the results on the signed-off layout.
 ==========================  ==========================================  ================================================
 Check                       Run on                                      Result
 ==========================  ==========================================  ================================================
-Testbench, 11 runs          RTL, flops starting at zero, all ones or    pass
-                            random values
-Testbench, four-state       RTL, the 11 runs                            pass
-Scan shift                  final netlist of run route-4, 11 core_clk   pass, 256 bits through every chain, and a copy
-                            chains of 908 or 909 flops and one hclk     with the scan inputs of two flops exchanged is
+Testbench, 12 runs          RTL, flops starting at zero, and four runs  pass
+                            (reset_core, slot_hold, hazards, errors)
+                            from all ones and from random values
+Testbench, four-state       RTL, the 12 runs                            pass
+Scan shift                  final netlist of run route-6, 11 core_clk   pass, 256 bits through every chain, and a copy
+                            chains of 910 or 911 flops and one hclk     with the scan inputs of two flops exchanged is
                             chain of 342                                refused
 Four-state reset            RTL, core reset first and AHB reset first   pass, control outputs known from edge 2 of a
                                                                         core reset and the first hclk edge of hresetn,
                                                                         and copies with a reset removed are refused
-Floorplan and scan targets  placement of run place-8                    pass, 53.56% utilization, SLVT 6.16% of 50,866
+Floorplan and scan targets  placement of run place-10                   pass, 53.80% utilization, SLVT 5.48% of 51,990
                                                                         cells, macros, halos, pins, layers and chains
                                                                         as planned
-Reserved M7 tracks          routed layout of run route-4                pass, none of 19,221 signal M7 segments and
+Reserved M7 tracks          routed layout of run route-6                pass, none of 19,037 signal M7 segments and
                                                                         landings on the 909 reserved tracks
+LEF abstract                abstract of run route-6                     pass, 909 of 909 reserved tracks free, 1,817 of
+                                                                        1,817 owned tracks obstructed, no pin on the
+                                                                        east edge, and a bad abstract is refused
 ==========================  ==========================================  ================================================
 
 The block is one flat level, so there is no timing across a hierarchy to
@@ -1046,33 +1053,37 @@ the missing table of recorded figures, the first whole run (signoff-1, on the
 layout of run route-3) failed one item. The router's repair had put an inverter
 between the pin lsu0_load_valid and its port buffer. Placement now keeps every
 port buffer and its pin net untouched, and the second run (signoff-2, on the
-layout of run route-4) gave SIGNOFF PASS with no pending item. The run table
-and the run records First whole sign-off of the routed base and Whole sign-off
-of the routed base, kept under runs/, hold the figures and verdict lines of
-both runs. Table 30 gives the results of signoff-2.
+layout of run route-4) gave SIGNOFF PASS with no pending item. A second review
+of the plan then changed the first credit grant (Nosing-EXU Interface, section
+5.1) and added the slot hold (section 4). The base was laid out again on the
+frozen outline (run route-6) and signed off again in signoff-3, which gave
+SIGNOFF PASS with no pending item. The run table and the run records First
+whole sign-off of the routed base, Whole sign-off of the routed base and Fixes
+from the second review, kept under runs/, hold the figures and verdict lines
+of the three runs. Table 30 gives the results of signoff-3.
 
 =====================  =================================================================  =================
 Check                  Result                                                             Limit
 =====================  =================================================================  =================
-Testbench, RTL         11 runs pass, figures of Table 7
-Gate-level simulation  11 runs pass on the synthesized and on the final netlist, each
+Testbench, RTL         12 runs pass, figures of Table 7
+Gate-level simulation  12 runs pass on the synthesized and on the final netlist, each
                        from three random starts and from all ones
 Equivalence            final netlist proved equal to the synthesized netlist and to the
-                       RTL, for 10,336 registers, 475 outputs and 2,592 macro inputs
-Coverage               lines 98.96% (1,141 of 1,153), branches 98.20% (436 of 444)        at least 90%
-Mutants                29 of 30 caught, control mutants 19 of 20 (2 more equivalent)      85%, 70%
+                       RTL, for 10,354 registers, 475 outputs and 2,592 macro inputs
+Coverage               lines 98.97% (1,156 of 1,168), branches 98.23% (443 of 451)        at least 90%
+Mutants                29 of 30 caught, control mutants 18 of 20 (2 more equivalent)      85%, 70%
 Clock crossings        282 crossing bits, every one listed with its scheme
-Setup, func, SS        +45.4 ps                                                           0 ps
-Setup, shift, SS       +972.9 ps                                                          0 ps
-Hold, func, SS         +20.3 ps                                                           0 ps
-Hold, func, FF         +4.2 ps                                                            0 ps
-Clock skew             17.6 ps
-Port-register skew     8.4 ps                                                             58.8 ps
-Clock slew at TT       32.6 ps                                                            60 ps
-Slew, capacitance      no pin over, worst 214.6 ps and 9.9 fF                             320 ps, 23.04 fF
+Setup, func, SS        +39.8 ps                                                           0 ps
+Setup, shift, SS       +751.6 ps                                                          0 ps
+Hold, func, SS         +12.8 ps                                                           0 ps
+Hold, func, FF         +5.2 ps                                                            0 ps
+Clock skew             27.0 ps
+Port-register skew     12.7 ps                                                            58.8 ps
+Clock slew at TT       34.1 ps                                                            60 ps
+Slew, capacitance      no pin over, worst 211.3 ps and 9.6 fF                             320 ps, 23.04 fF
 Port buffers           a buffer at every signal port
-Cells                  54,935 placed, 55.2% utilization
-Routing                no violation, open or short on 58,786 signal nets, none above M7
+Cells                  55,447 placed, 55.2% utilization
+Routing                no violation, open or short on 59,295 signal nets, none above M7
 DRC                    no marker beyond the rules that stock blocks break too
 LVS                    no open or short, 904 port labels on their pins
 Power at TT            135.7 mW on the workload run (estimate, section 10.8)
@@ -1080,9 +1091,8 @@ Static IR drop         2.76% (19.3 mV) on VSS, 2.72% on VDD (estimate, section 1
 =====================  =================================================================  =================
 
 On its own layout signoff-1 gave +27.4 ps of setup slack at SS, +5.5 ps of
-hold slack at FF and 22.4 ps of clock skew. Mutants and coverage were measured again on
-the frozen RTL, after the last change of the multiplier array (section 11.2),
-with the results that they had before it.
+hold slack at FF and 22.4 ps of clock skew, and signoff-2 on the layout of
+run route-4 gave +45.4 ps, +4.2 ps and 17.6 ps.
 
 Some things are left out or estimated, by the sign-off run's own notes. Paths
 through the macros rest on their typical-only view with a 10% derate, and power
@@ -1092,8 +1102,8 @@ gate-level simulation runs without them too. The DRC deck ran on 51 of the
 die's 252 windows. ASAP7 has no LVS deck, so LVS traced the metal and vias of
 the GDS to the cells' pins and extracted no device. DRC and LVS took the macros
 as black boxes. Equivalence was proved with scan_en at 0 and leaves the scan
-outputs out, which the scan shift simulation covers. The hold margin of +4.2 ps
-at FF is thin.
+outputs out, which the scan shift simulation covers. The hold margin of +5.2 ps
+at FF, on a scan input into a register-block flop in func mode, is thin.
 
 13.4 Open items
 ---------------

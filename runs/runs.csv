@@ -16,3 +16,7 @@ signoff-1 whole sign-off of route-3,sign-off,54493,55.04,27.4,0.0,5.5,0,0,22844,
 route-4 port buffers kept,detailed route,54935,55.19,36.3,0.0,5.6,0,0,22844,signoff_first_whole_run.rst
 place-8 port buffers kept (placement of route-4),global placement,50866,53.56,-6.7,-6.7,15.6,not run,not run,22844,signoff_first_whole_run.rst
 signoff-2 whole sign-off of route-4,sign-off,54935,55.19,45.4,0.0,4.2,0,0,22844,signoff_base_pass.rst
+place-9 second-review RTL (outline from area),global placement,51829,53.59,11.6,0.0,15.0,not recorded,not run,22926,second_review_fixes.rst
+route-5 second-review RTL (outline from area),detailed route,55256,55.00,31.6,0.0,7.3,0,0,22926,second_review_fixes.rst
+place-10 second-review RTL on the frozen outline,global placement,51990,53.80,40.8,0.0,15.2,26 edges over by one track,not run,22844,second_review_fixes.rst
+route-6 second-review RTL on the frozen outline,detailed route,55447,55.17,32.1,0.0,6.0,0 (10 gcells over adjusted capacity),0,22844,second_review_fixes.rst

@@ -1,22 +1,22 @@
 name,figure,value
 nosing_exu,bench_branch_redirect_cycles,4
-nosing_exu,bench_cycles,6382
+nosing_exu,bench_cycles,6359
 nosing_exu,bench_fp_adds_per_cycle,1
 nosing_exu,bench_fp_muls_per_cycle,0.5
 nosing_exu,bench_int_ops_per_cycle,2
 nosing_exu,bench_load_to_address_cycles,3
 nosing_exu,bench_multiply_passes,2
-nosing_exu,cell_area_um2,8249.51
+nosing_exu,cell_area_um2,8244.67
 nosing_exu,core_area_um2,22843.7
 nosing_exu,die_area_um2,23506.9
 nosing_exu,excepted_endpoints,1128
 nosing_exu,exceptions,8
 nosing_exu,fp_mul_rate_per_pass,1
-nosing_exu,hold_slack_ns,0.004151
+nosing_exu,hold_slack_ns,0.005239
 nosing_exu,max_delays_ns,1.176
 nosing_exu,period_ns,1.176
-nosing_exu,power_mw,135.685
-nosing_exu,setup_slack_ns,0.045434
-nosing_exu,synth_cells,45875
-nosing_exu,timed_endpoints,45180
-nosing_exu,wire_length_um,487673
+nosing_exu,power_mw,135.677
+nosing_exu,setup_slack_ns,0.039791
+nosing_exu,synth_cells,46824
+nosing_exu,timed_endpoints,45252
+nosing_exu,wire_length_um,480809
