@@ -269,11 +269,11 @@ after it arrived. A load or store drives lsu<g>_req_valid in cycle t + 3 at the
 earliest.
 
 An MAU op starts the MAU in cycle t + 2. D(L) is the number of cycles from that
-start until R is written when the multiplier array is granted to the MAU at
-once, and it does not depend on the data. With P = INT_MUL_PASSES of three or
-more and L x P at least P + 8, D(L) = L((2L + 1)P + 7) + 2L + 14. At 27 columns
-this is 6L^2 + 12L + 14 for L of 4 or more, 39, 70 and 107 cycles for L of 1, 2
-and 3, and 1,742 cycles for L = 16. Thread multiplies that share the array, and
+start until R is written when no thread multiply shares the array, and it does
+not depend on the data. At 27 columns it is 42, 76 and 116 cycles for L of 1,
+2 and 3, and 6L^2 + 14L + 14 for L of 4 or more, which is 1,774 cycles for
+L = 16. These figures include one cycle for each array request of the MAU,
+which waits in a register of the pick. Thread multiplies that share the array, and
 completion slots taken by other ops, delay the completion further.
 
 ============

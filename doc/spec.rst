@@ -969,8 +969,11 @@ enables       thread enables changed under load
 backpressure  every valid and ready port held off
 errors        every error source, the interrupt and the register access rules
 mau           Montgomery products against the model beside multiply traffic, FP special
-              operands and results that round into the next binade, and one-word MAU ops
-              that finish while loads return and FP adds fill the completion slots
+              operands and results that round into the next binade, one-word MAU ops
+              that finish while loads return and FP adds fill the completion slots, and
+              one-word MAU ops whose completion claim meets a load's claim in one cycle,
+              over six patterns of booked slots in each group, with every completion
+              cycle checked
 hazards       write after write, results picked in their write cycle, late second sources
               and store data, loads to registers that differ in one bit of their number,
               and loads of one thread returning newest first, each completion carrying its
@@ -995,11 +998,17 @@ low, and which synthesis removes. When the pick was restructured for timing
 simulation of the previous and the new RTL under random traffic, load returns
 in any order, bad tags and core resets showed no difference at any port.
 
-The surviving mutant of the whole draw holds one bit of the MAU's read-ahead
-word index (acc_j + 1) at 1. The surviving control mutant delays an MAU op's
-completion claim in one pattern of free slots of group 1, which the Nosing-EXU
-Interface allows, since it gives the MAU's completion at the earliest only.
-The testbench does not exercise an error clear and a new event in one hclk
+Two mutants of the sign-off draw survive, and neither can be reached by a legal
+op at 27 columns. The one of the whole draw holds bit 3 of the MAU's read-ahead
+word index (acc_j + 1) at 1. The word read ahead is used only when the next
+product follows two cycles after a step, and at 27 columns products are at
+least three cycles apart, so the wrong word is read and never used. At 32
+columns the mau run catches it. The control mutant lets a thread's owed
+credits take the pick's path in a cycle in which the same thread is
+discarded, which never happens, because a thread is held from its branch's
+pick through its redirect cycle (Nosing-EXU Interface, section 5.2). In the
+runs of Table 28 there are 53,112 pick cycles and 770 discard cycles, and
+never both for one thread. The testbench does not exercise an error clear and a new event in one hclk
 cycle, a SNAP_CTRL write while a snapshot is busy, or a counter wrap. The unit
 testbench of the register block covers the first two. The Nosing-EXU Design
 Review lists the run that covers each of its findings.
@@ -1071,7 +1080,7 @@ Gate-level simulation  12 runs pass on the synthesized and on the final netlist,
 Equivalence            final netlist proved equal to the synthesized netlist and to the
                        RTL, for 10,354 registers, 475 outputs and 2,592 macro inputs
 Coverage               lines 98.97% (1,156 of 1,168), branches 98.23% (443 of 451)        at least 90%
-Mutants                29 of 30 caught, control mutants 18 of 20 (2 more equivalent)      85%, 70%
+Mutants                29 of 30 caught, control mutants 19 of 20 (2 more equivalent)      85%, 70%
 Clock crossings        282 crossing bits, every one listed with its scheme
 Setup, func, SS        +39.8 ps                                                           0 ps
 Setup, shift, SS       +751.6 ps                                                          0 ps

@@ -53,11 +53,13 @@ package exu_tb_pkg;
   } mix_t;
 
   // An op planned for a thread; gap is the least number of cycles after the
-  // thread's previous send, and wrong_path_mask paces the wrong-path ops
-  // that follow a mispredicted branch (bit j: may send j + 1 cycles after it).
+  // thread's previous send, send_cycle the earliest cycle of its send (-1 for
+  // any), and wrong_path_mask paces the wrong-path ops that follow a
+  // mispredicted branch (bit j: may send j + 1 cycles after it).
   typedef struct {
     op_fields_t fields;
     int         gap;
+    int         send_cycle;
     int         wrong_path_mask;
   } planned_op_t;
 
@@ -242,6 +244,9 @@ package exu_tb_pkg;
     bit               return_newest_first;
     int               return_spacing;
 
+    // cycle in which the next load of each port returns, -1 for a delay
+    int               return_at [GROUPS];
+
     // real loads of each port in the order of their transfers, checked
     // against the order of their completions when check_return_order is set
     bit               check_return_order;
@@ -308,6 +313,7 @@ package exu_tb_pkg;
         grant_first[g] = 0;
         grant_fault[g] = 1'b0;
         return_hold[g] = 1'b0;
+        return_at[g] = -1;
         round_robin[g] = 0;
         stall_left[g] = 0;
         hold_left[g] = 0;
@@ -431,7 +437,18 @@ package exu_tb_pkg;
       planned_op_t entry;
       entry.fields = fields;
       entry.gap = gap;
+      entry.send_cycle = -1;
       entry.wrong_path_mask = wrong_path_mask;
+      plan[thread].push_back(entry);
+    endfunction
+
+    // an op sent in cycle when at the earliest
+    function void add_op_at(int thread, op_fields_t fields, int when);
+      planned_op_t entry;
+      entry.fields = fields;
+      entry.gap = 0;
+      entry.send_cycle = when;
+      entry.wrong_path_mask = 0;
       plan[thread].push_back(entry);
     endfunction
 
@@ -711,13 +728,18 @@ package exu_tb_pkg;
     // operands into the scratchpad, a Montgomery product, and the product
     // read back and stored
     function void plan_mau(int thread, int words);
+      plan_mau_operands(thread, words);
+      add_op(thread, op_mau(words));
+      plan_mau_readback(thread, words);
+    endfunction
+
+    function void plan_mau_operands(int thread, int words);
       logic [BIG_W-1:0] a;
       logic [BIG_W-1:0] b;
       logic [BIG_W-1:0] n;
       logic [63:0]      top;
       logic [63:0]      word;
       int               temp;
-      int               base;
       a = '0;
       b = '0;
       n = '0;
@@ -759,7 +781,11 @@ package exu_tb_pkg;
       end
       add_op(thread, op_mov(temp, montgomery_n0(n[63:0])));
       add_op(thread, op_spad(1'b1, 0, 48, temp));
-      add_op(thread, op_mau(words));
+    endfunction
+
+    function void plan_mau_readback(int thread, int words);
+      int temp;
+      int base;
       base = 23;
       add_op(thread, op_mov(base, rng.next64()));
       for (int i = 0; i < words; i++) begin
@@ -1096,7 +1122,7 @@ package exu_tb_pkg;
         return 1'b0;
       end
       if (plan[thread].size() != 0) begin
-        return when - last_send[thread] >= plan[thread][0].gap;
+        return when - last_send[thread] >= plan[thread][0].gap && when >= plan[thread][0].send_cycle;
       end
       return mix[thread] != MIX_NONE && !stop_random;
     endfunction
@@ -1573,6 +1599,7 @@ package exu_tb_pkg;
 
     function void check_request(int group, group_out_t o);
       int          thread;
+      int          due;
       lsu_expect_t e;
       if (verbose && o.req_valid && !drv[group].req_ready) begin
         $display("%0d: request port %0d waits, tag %h", cycle, group, o.req_tag);
@@ -1609,9 +1636,13 @@ package exu_tb_pkg;
         if (load_pending_for(group, e.tag)) begin
           fail($sformatf("port %0d: second load to register tag %h before the first returned", group, e.tag));
         end
-        pending[group].push_back('{tag: e.tag, data: load_data(e.addr),
-                                   due: cycle + ((fixed_delay >= 0) ? fixed_delay : rng.range(delay_min, delay_max)),
-                                   key: e.key, bogus: 1'b0});
+        if (return_at[group] >= 0) begin
+          due = return_at[group];
+          return_at[group] = -1;
+        end else begin
+          due = cycle + ((fixed_delay >= 0) ? fixed_delay : rng.range(delay_min, delay_max));
+        end
+        pending[group].push_back('{tag: e.tag, data: load_data(e.addr), due: due, key: e.key, bogus: 1'b0});
       end
     endfunction
 

@@ -1168,7 +1168,265 @@ module nosing_exu_tb;
                          busy_cycles, idle_cycles));
     end
     $display("note: MAU op of 3 words %0d cycles idle, %0d beside FP multiplies", idle_cycles, busy_cycles);
+
+    wait_quiescent(DRAIN_LIMIT, "MAU beside FP multiplies");
+    mau_claim_phase();
     $display("note: %0d Montgomery products checked", env.model.mau_products);
+  endtask
+
+  // ==========================================================================
+  // MAU and load-return claims in one cycle, slot by slot
+  // ==========================================================================
+  // D(L) of the interface: cycles from the MAU's start until its product is
+  // written, with the array granted at once; -1 where it gives none
+  function automatic int mau_cycles(int words);
+    int passes;
+    passes = INT_MUL_PASSES;
+    if (passes >= 3 && words * passes >= passes + 8) begin
+      return words * ((2 * words + 1) * passes + 7) + 2 * words + 14;
+    end
+    if (passes == 3 && words >= 1 && words <= 3) begin
+      return (words == 1) ? 39 : (words == 2) ? 70 : 107;
+    end
+    return -1;
+  endfunction
+
+  function automatic int unit_latency(int unit);
+    case (unit)
+      UNIT_FADD: return LAT_FADD;
+      UNIT_IMUL: return LAT_IMUL;
+      UNIT_FMUL: return LAT_FMUL;
+      default:   return LAT_ALU;
+    endcase
+  endfunction
+
+  function automatic int unit_passes(int unit);
+    case (unit)
+      UNIT_IMUL: return INT_MUL_PASSES;
+      UNIT_FMUL: return FP_MUL_PASSES;
+      default:   return 0;
+    endcase
+  endfunction
+
+  // Picks d cycles before the claim cycle (unit_at[d], -1 for none) and one
+  // more in cycle probe_offset after it: each multiply starts only once the
+  // array has finished the passes of the one before.
+  function automatic bit multiplies_spaced(int unit_at [SCHED_DEPTH + 1], int probe_unit, int probe_offset);
+    int last_cycle;
+    int last_unit;
+    int unit;
+    last_cycle = 0;
+    last_unit = -1;
+    for (int c = -SCHED_DEPTH; c <= 1; c++) begin
+      unit = (c < 0) ? unit_at[-c] : -1;
+      if (c == probe_offset) begin
+        unit = probe_unit;
+      end
+      if (unit == int'(UNIT_IMUL) || unit == int'(UNIT_FMUL)) begin
+        if (last_unit >= 0 && c - last_cycle < unit_passes(last_unit)) begin
+          return 1'b0;
+        end
+        last_cycle = c;
+        last_unit = unit;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // One pick a cycle before the claim cycle, which leaves every entry below
+  // mau_slot booked in that cycle but load_slot. Entries are filled one by
+  // one with the first unit that fits, backing up where none does.
+  function automatic bit plan_claim_pattern(int load_slot, int mau_slot, int probe_unit,
+                                            output int unit_at [SCHED_DEPTH + 1]);
+    int units [4];
+    int busy [$];
+    int choice [$];
+    int level;
+    int d;
+    units = '{UNIT_ALU, UNIT_FADD, UNIT_IMUL, UNIT_FMUL};
+    for (int i = 0; i <= SCHED_DEPTH; i++) begin
+      unit_at[i] = -1;
+    end
+    for (int slot = 1; slot < mau_slot; slot++) begin
+      if (slot != load_slot) begin
+        busy.push_back(slot);
+        choice.push_back(-1);
+      end
+    end
+
+    level = 0;
+    while (level >= 0 && level < busy.size()) begin
+      if (choice[level] >= 0) begin
+        unit_at[unit_latency(units[choice[level]]) - busy[level]] = -1;
+      end
+      choice[level]++;
+      while (choice[level] < 4) begin
+        d = unit_latency(units[choice[level]]) - busy[level];
+        if (d >= 1 && d <= SCHED_DEPTH && unit_at[d] < 0) begin
+          unit_at[d] = units[choice[level]];
+          if (multiplies_spaced(unit_at, probe_unit, 0) && multiplies_spaced(unit_at, probe_unit, 1)) begin
+            break;
+          end
+          unit_at[d] = -1;
+        end
+        choice[level]++;
+      end
+      if (choice[level] < 4) begin
+        level++;
+      end else begin
+        choice[level] = -1;
+        level--;
+      end
+    end
+    return level >= 0;
+  endfunction
+
+  function automatic op_fields_t claim_op(int unit, int rd);
+    case (unit)
+      UNIT_FADD: return env.op_reg(UNIT_FADD, FADD_ADD, rd, 1 + rd % 7, 1 + (rd + 3) % 7);
+      UNIT_IMUL: return env.op_reg(UNIT_IMUL, IMUL_LO, rd, 1 + rd % 7, 1 + (rd + 3) % 7);
+      UNIT_FMUL: return env.op_reg(UNIT_FMUL, FMUL_MUL, rd, 1 + rd % 7, 1 + (rd + 3) % 7);
+      default:   return env.op_reg(UNIT_ALU, ALU_ADD, rd, 1 + rd % 7, 1 + (rd + 3) % 7);
+    endcase
+  endfunction
+
+  // the op that thread sent in cycle when, or -1
+  function automatic int key_sent(int thread, int when);
+    for (int k = thread * 64; k < thread * 64 + 64; k++) begin
+      if (env.send_cycle_of[k] == when) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_completion(int thread, int when, int done, string name);
+    int key;
+    key = key_sent(thread, when);
+    if (key < 0) begin
+      env.fail($sformatf("%s of thread %0d was not sent in cycle %0d", name, thread, when));
+    end else if (env.complete_cycle_of[key] != done) begin
+      env.fail($sformatf("%s of thread %0d, sent in cycle %0d, completed in cycle %0d, expected %0d",
+                         name, thread, when, env.complete_cycle_of[key], done));
+    end
+  endtask
+
+  // The first thread of the group sends a one-word MAU op, which claims
+  // claim_delay cycles after its pick, and a load whose data comes in the
+  // cycle before, so that the load-return head claims in that same cycle.
+  // The other three threads send one op a cycle, each picked on arrival, so
+  // that in the claim cycle every completion entry below mau_slot is booked
+  // but load_slot. The load then takes load_slot and the MAU mau_slot, and an
+  // op of latency mau_slot that arrives just before is held by the MAU's
+  // claim and picked one cycle later.
+  task automatic claim_case(int group, int load_slot, int mau_slot, int probe_unit,
+                            int unit_at [SCHED_DEPTH + 1], int claim_delay);
+    int    lone;
+    int    mau_send;
+    int    claim;
+    int    count;
+    int    thread;
+    int    load_key;
+    int    waited;
+    string name;
+
+    lone = group * GROUP_THREADS;
+    wait_quiescent(DRAIN_LIMIT, "MAU claim pattern");
+    mau_send = env.cycle + 8;
+    claim = mau_send + 1 + claim_delay;
+    env.add_op_at(lone, env.op_mau(1), mau_send);
+    env.add_op_at(lone, env.op_load(20, 1'b0, 1, 64'(load_slot * 64 + mau_slot * 8)), mau_send + 1);
+    env.return_at[group] = claim - 1;
+    count = 0;
+    for (int d = SCHED_DEPTH; d >= 1; d--) begin
+      if (unit_at[d] >= 0) begin
+        env.add_op_at(lone + 1 + count % 3, claim_op(unit_at[d], 8 + count), claim - d - 1);
+        count++;
+      end
+    end
+    env.add_op_at(lone, claim_op(probe_unit, 21), claim - 1);
+
+    waited = 0;
+    while (env.thread_outstanding(lone) + env.thread_outstanding(lone + 1) + env.thread_outstanding(lone + 2)
+           + env.thread_outstanding(lone + 3) != 0 && waited < DRAIN_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    name = $sformatf("group %0d, load slot %0d, MAU slot %0d", group, load_slot, mau_slot);
+
+    // the booked entries
+    count = 0;
+    for (int d = SCHED_DEPTH; d >= 1; d--) begin
+      if (unit_at[d] >= 0) begin
+        thread = lone + 1 + count % 3;
+        expect_completion(thread, claim - d - 1, claim - d + unit_latency(unit_at[d]),
+                          $sformatf("%s: op of unit %0d", name, unit_at[d]));
+        count++;
+      end
+    end
+
+    // both claims, and the op held by the MAU's
+    load_key = key_sent(lone, mau_send + 1);
+    if (load_key >= 0 && env.return_cycle_of[load_key] != claim - 1) begin
+      env.fail($sformatf("%s: load data taken in cycle %0d, expected %0d", name, env.return_cycle_of[load_key],
+                         claim - 1));
+    end
+    expect_completion(lone, mau_send + 1, claim + load_slot, {name, ": load"});
+    expect_completion(lone, mau_send, claim + mau_slot, {name, ": MAU op"});
+    expect_completion(lone, claim - 1, claim + 1 + mau_slot, {name, ": op held by the MAU's claim"});
+
+    env.plan_mau_readback(lone, 1);
+    wait_quiescent(DRAIN_LIMIT, name);
+  endtask
+
+  task automatic mau_claim_phase();
+    int unit_at [SCHED_DEPTH + 1];
+    int probe_units [4];
+    int lone;
+    int key;
+    int claim_delay;
+    int expected;
+    int patterns;
+    probe_units = '{UNIT_ALU, UNIT_FADD, UNIT_IMUL, UNIT_FMUL};
+    env.ready_percent = 100;
+    env.return_percent = 100;
+    env.hold_percent = 0;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      lone = g * GROUP_THREADS;
+      env.plan_mau_operands(lone, 1);
+      wait_quiescent(DRAIN_LIMIT, "MAU operands");
+
+      // A one-word MAU op alone, picked on arrival, completes no earlier
+      // than t + 2 + D(1). It claims entry 2, so it claims two cycles before
+      // it completes, and the same op claims as late after its pick below.
+      env.add_op(lone, env.op_mau(1));
+      wait_quiescent(DRAIN_LIMIT, "lone MAU op");
+      key = env.last_key[lone];
+      claim_delay = env.complete_cycle_of[key] - env.send_cycle_of[key] - 3;
+      expected = mau_cycles(1);
+      if (expected >= 0 && claim_delay < expected) begin
+        env.fail($sformatf("group %0d: one-word MAU op completed %0d cycles after arriving, at least %0d expected",
+                           g, claim_delay + 3, expected + 3));
+      end
+      env.plan_mau_readback(lone, 1);
+
+      // every pair of claimed entries that one pick a cycle can set up
+      patterns = 0;
+      foreach (probe_units[u]) begin
+        for (int load_slot = 2; load_slot < unit_latency(probe_units[u]); load_slot++) begin
+          if (plan_claim_pattern(load_slot, unit_latency(probe_units[u]), probe_units[u], unit_at)) begin
+            claim_case(g, load_slot, unit_latency(probe_units[u]), probe_units[u], unit_at, claim_delay);
+            patterns++;
+          end
+        end
+      end
+      if (patterns == 0) begin
+        env.fail($sformatf("group %0d: no pattern of booked entries could be planned", g));
+      end
+      $display("note: group %0d: MAU and load claims in one cycle, %0d patterns; a lone one-word MAU op took %0d cycles from arrival to completion, D(1) gives %0s",
+               g, patterns, claim_delay + 3, (expected >= 0) ? $sformatf("%0d", expected + 3) : "no figure");
+    end
   endtask
 
   // ==========================================================================
