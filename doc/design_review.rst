@@ -17,10 +17,10 @@ figures come from the placement of the 45,893-cell netlist unless a run is
 named. Power and IR drop rest on a typical-only macro view, so they are
 estimates. The ECO revision has not been built yet, and the part of DR-5 that
 concerns it is still open. After the fixes of the second review (Table 2) the
-base was laid out and signed off again in signoff-3, where every testbench run
-of Table 1 passes again on the RTL and in gate-level simulation of both
-netlists. The layout figures of Table 1 are those of the first signed-off
-layout.
+base was laid out and signed off again in signoff-3 and signoff-4, where every
+testbench run of Table 1 passes again on the RTL and in gate-level simulation
+of both netlists. The layout figures of Table 1 are those of the first
+signed-off layout.
 
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | Finding              | Failing case                                 | Severity | Fix or reason                                | Covered by                   | Result                                 |
@@ -189,7 +189,7 @@ signed off in signoff-2.
 | R2-2 First credits   | Each block synchronizes core_rst_n on its    | serious  | The first grants wait CREDIT_WAIT (14)       | bench run reset_core, with a | the previous RTL lost all 16 credits   |
 | lost to a late front | own. The cluster leaves reset in cycle N and |          | cycles and come after edges 16 and 17 of the | front end that leaves reset  | at both resets. Passes on the current  |
 | end                  | grants its two credits per thread in N+1 and |          | release, and the interface requires the      | at edge 16 at power-up and   | RTL, and in gate-level simulation of   |
-|                      | N+2, while a front end with a deeper         |          | front end to have left reset by edge 16      | at a reset in traffic        | its netlists (signoff-3)               |
+|                      | N+2, while a front end with a deeper         |          | front end to have left reset by edge 16      | at a reset in traffic        | its netlists (signoff-4)               |
 |                      | synchronizer leaves reset in N+3, so it      |          | (Nosing-EXU Interface, sections 5.1 and 8).  |                              |                                        |
 |                      | holds no credit and no thread ever issues. A |          |                                              |                              |                                        |
 |                      | bench that releases both sides together      |          |                                              |                              |                                        |
@@ -201,7 +201,7 @@ signed off in signoff-2.
 |                      | The integer op of thread 0 needs the slot    |          | and MAU op (Nosing-EXU Specification,        |                              | 5 cycles after it arrives, against a   |
 |                      | three cycles on, which the add picked three  |          | section 4). Loads and MAU completions        |                              | bound of 9, and loads complete 7       |
 |                      | cycles before already holds, so it waits as  |          | already claim the first free slot up to      |                              | cycles after their transfer. Passes in |
-|                      | long as the stream lasts. Separate integer   |          | SCHED_DEPTH ahead.                           |                              | gate-level simulation (signoff-3)      |
+|                      | long as the stream lasts. Separate integer   |          | SCHED_DEPTH ahead.                           |                              | gate-level simulation (signoff-4)      |
 |                      | and FP throughput runs pass.                 |          |                                              |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | R2-4 ECO bypass      | Load A is accepted in cycle 0 and its        | serious  | The ECO wakes a dependent early only when    | ECO test plan (Nosing-EXU    | not built yet, with the ECO revision   |
@@ -215,7 +215,7 @@ signed off in signoff-2.
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | R2-5 Load completion | The load tag carries only register file,     | serious  | Already handled. The pick keeps the          | bench run hazards, with      | passes on the previous and the current |
 | without a front-end  | thread and register. Thread 0 loads r5 with  |          | front-end tag of each outstanding load       | loads of one thread returned | RTL, and in gate-level simulation      |
-| tag                  | tag 1 and r6 with tag 2, and r6 returns      |          | beside its request tag in one of the 16      | newest first in both groups  | (signoff-3)                            |
+| tag                  | tag 1 and r6 with tag 2, and r6 returns      |          | beside its request tag in one of the 16      | newest first in both groups  | (signoff-4)                            |
 |                      | first. Without a store of the front-end tags |          | entries of its group, and the completion     |                              |                                        |
 |                      | the completion cannot name tag 2, and one    |          | returns it (Nosing-EXU Interface, section    |                              |                                        |
 |                      | saved tag per thread passes single-load      |          | 5.5). The request tag is unchanged.          |                              |                                        |

@@ -1065,11 +1065,12 @@ port buffer and its pin net untouched, and the second run (signoff-2, on the
 layout of run route-4) gave SIGNOFF PASS with no pending item. A second review
 of the plan then changed the first credit grant (Nosing-EXU Interface, section
 5.1) and added the slot hold (section 4). The base was laid out again on the
-frozen outline (run route-6) and signed off again in signoff-3, which gave
-SIGNOFF PASS with no pending item. The run table and the run records First
-whole sign-off of the routed base, Whole sign-off of the routed base and Fixes
-from the second review, kept under runs/, hold the figures and verdict lines
-of the three runs. Table 30 gives the results of signoff-3.
+frozen outline (run route-6) and signed off again in signoff-3, and with the
+final testbench in signoff-4. Both gave SIGNOFF PASS with no pending item. The
+run table and the run records First whole sign-off of the routed base, Whole
+sign-off of the routed base and Fixes from the second review, kept under runs/,
+hold the figures and verdict lines of these runs. Table 30 gives the results of
+signoff-4.
 
 =====================  =================================================================  =================
 Check                  Result                                                             Limit

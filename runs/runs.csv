@@ -20,3 +20,5 @@ place-9 second-review RTL (outline from area),global placement,51829,53.59,11.6,
 route-5 second-review RTL (outline from area),detailed route,55256,55.00,31.6,0.0,7.3,0,0,22926,second_review_fixes.rst
 place-10 second-review RTL on the frozen outline,global placement,51990,53.80,40.8,0.0,15.2,26 edges over by one track,not run,22844,second_review_fixes.rst
 route-6 second-review RTL on the frozen outline,detailed route,55447,55.17,32.1,0.0,6.0,0 (10 gcells over adjusted capacity),0,22844,second_review_fixes.rst
+signoff-3 whole sign-off of route-6,sign-off,55447,55.17,39.8,0.0,5.2,0,0,22844,second_review_fixes.rst
+signoff-4 whole sign-off of route-6 with the final bench,sign-off,55447,55.17,39.8,0.0,5.2,0,0,22844,second_review_fixes.rst

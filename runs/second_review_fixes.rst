@@ -80,8 +80,15 @@ signoff/nosing_exu.toml -j 8 --record`` (signoff 1.6d, 26 minutes), with
     PASS  mutants      2 of 2 items passed, 1532 s
     SIGNOFF PASS nosing_exu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/excerpts/signoff_second_review.txt`` keeps every verdict line, and the
-run rewrote ``runs/signoff.csv``. The project's own checks passed on the same
+Three control mutants survived signoff-3. The mau run then gained a phase
+that puts a one-word MAU op's completion claim and a load's claim into one
+cycle over six patterns of booked slots, which catches mutant 106 of the pick,
+and the interface's MAU durations were corrected to those measured at the
+ports. The two survivors left cannot be reached by a legal op at 27 columns
+(Nosing-EXU Specification, section 13.1). A second whole run on the same
+layout with that bench (signoff-4, 31 minutes) gave SIGNOFF PASS with the same
+figures and mutants 29 of 30 and 19 of 20. ``runs/excerpts/signoff_second_review.txt``
+keeps its verdict lines, and it rewrote ``runs/signoff.csv``. The project's own checks passed on the same
 layout: the floorplan and scan targets on its placement, no signal shape on a
 reserved M7 track (19,037 segments and landings), the LEF abstract with all
 909 reserved tracks free and all 1,817 owned tracks obstructed, a 256-bit scan
@@ -105,7 +112,7 @@ Static IR drop                 2.76 % (19.3 mV)    2.76 % (19.3 mV)
 Power at TT, workload          135.7 mW            135.7 mW
 DRC markers beyond stock       0                   0
 Lines and branches covered     98.96 %, 98.20 %    98.97 %, 98.23 %
-Mutants caught                 29/30, 19/20        29/30, 18/20
+Mutants caught                 29/30, 19/20        29/30, 18/20, then 19/20 in signoff-4
 =============================  ==================  ==================
 
 The worst setup path at SS is now the ALU bypass loop of pipeline 0

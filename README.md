@@ -15,34 +15,34 @@ ports and registers are in `doc/interface.rst`, and the review of the plan is
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figure of the routed base, from the whole sign-off run signoff-3 at commit
-5c79c6a unless another run is named. Run names are those of
+figure of the routed base, from the whole sign-off run signoff-4 at commit
+8117d69 unless another run is named. Run names are those of
 `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, slack >= 0 | +39.8 ps (func), +751.6 ps (shift) | signoff-3 |
-| Hold at FF and SS | slack >= 0 | +5.2 ps at FF, +12.8 ps at SS | signoff-3 |
-| Port budgets, uncertainty, derates | as the limits | sdc check passes | signoff-3 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, slack >= 0 | +39.8 ps (func), +751.6 ps (shift) | signoff-4 |
+| Hold at FF and SS | slack >= 0 | +5.2 ps at FF, +12.8 ps at SS | signoff-4 |
+| Port budgets, uncertainty, derates | as the limits | sdc check passes | signoff-4 |
 | Outline | 1.3:1, 52% starting utilization | core 172.3 x 132.6 um (1.30), 52.2% at the floorplan | place-10 |
 | Pin edges | north, south, west, none east | held by the floorplan and abstract checks | place-10, route-6 |
 | Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | route-6 |
 | SLVT share | at most 32% of cells | 4.8% of 55,447 cells | route-6 |
-| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | signoff-3 |
-| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | signoff-3 bench |
-| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | signoff-3 bench |
-| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | signoff-3 bench |
-| Branch to redirect port | at most 6 cycles | 4 | signoff-3 bench |
+| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | signoff-4 |
+| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | signoff-4 bench |
+| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | signoff-4 bench |
+| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | signoff-4 bench |
+| Branch to redirect port | at most 6 cycles | 4 | signoff-4 bench |
 | Cells | about 50,000 planned | 46,824 synthesized, 51,990 placed | place-10 |
-| Coverage of lines and branches | 90% | 98.97% and 98.23% | signoff-3 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-3 |
+| Coverage of lines and branches | 90% | 98.97% and 98.23% | signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-4 |
 
 Figures of power and IR drop rest on the macro's typical-only timing and
 power view and the 2 mW per macro of the limits, so they are estimates.
 
 ## Status
 
-The base revision is signed off: the whole sign-off run signoff-3 on the routed layout of route-6 gave SIGNOFF PASS in both modes at every corner, with `signoff/pending` empty, and the project's own checks passed on the same layout (`runs/second_review_fixes.rst`). That layout carries the fixes of a second review of the plan: the first credits are granted 14 cycles later, so that a front end which leaves reset after the cluster still receives them, and an op held only by its completion slot now holds back longer ops of its group, so that an FP add stream cannot lock an integer op out (`doc/design_review.rst`, Table 2). The first signed-off layout (route-4, signoff-2) is recorded in `runs/signoff_base_pass.rst`.
+The base revision is signed off: the whole sign-off run signoff-4 on the routed layout of route-6 gave SIGNOFF PASS in both modes at every corner, with `signoff/pending` empty, and the project's own checks passed on the same layout (`runs/second_review_fixes.rst`). That layout carries the fixes of a second review of the plan: the first credits are granted 14 cycles later, so that a front end which leaves reset after the cluster still receives them, and an op held only by its completion slot now holds back longer ops of its group, so that an FP add stream cannot lock an integer op out (`doc/design_review.rst`, Table 2). The first signed-off layout (route-4, signoff-2) is recorded in `runs/signoff_base_pass.rst`.
 
 Open: the functional ECO (load-data bypass to the base address) and the
 hand-off views of both revisions (GDS, LEF abstract, Liberty, netlist,
