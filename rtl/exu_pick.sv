@@ -457,8 +457,10 @@ module exu_pick
     // ------------------------------------------------------------------------
     // Least recently picked ready thread, both outcomes
     // ------------------------------------------------------------------------
-    logic [3:0] cand_sleep;
-    logic [3:0] cand_wakeup;
+    // Both outcomes are kept as nets, so that the two copies of the final
+    // select below each take only that select.
+    (* keep *) logic [3:0] cand_sleep;
+    (* keep *) logic [3:0] cand_wakeup;
 
     always_comb begin
       for (int t = 0; t < 4; t++) begin
@@ -554,7 +556,15 @@ module exu_pick
       end
     end
 
-    assign cand[g]        = wakeup_select ? cand_wakeup    : cand_sleep;
+    // The pick's own readers take its candidate and issue from pick_cand
+    // and pick_issue, and the R stage takes pick_thread and issue_valid.
+    // Synthesis keeps the two pairs apart, so that a change to one side of
+    // the pick leaves the other as it is (Nosing-EXU Specification, 12.4).
+    logic [3:0] pick_cand;
+    logic       pick_issue;
+
+    assign pick_cand      = wakeup_select ? cand_wakeup    : cand_sleep;
+    assign cand[g]        = pick_cand;
     assign raddr_a[g]     = wakeup_select ? raddr_a_wakeup : raddr_a_sleep;
     assign raddr_b[g]     = wakeup_select ? raddr_b_wakeup : raddr_b_sleep;
     assign ren_a[g]       = wakeup_select ? ren_a_wakeup   : ren_a_sleep;
@@ -613,6 +623,8 @@ module exu_pick
     assign issue_fmul[g] = issue[g] & cand_dec[g][DEC_FMUL];
     assign issue_mau[g]  = issue[g] & cand_dec[g][DEC_MAU];
 
+    assign pick_issue      = cand_valid[g] & ~lose[g];
+    assign issue[g]        = pick_issue;
     assign issue_valid[g]  = issue[g];
     assign issue_thread[g] = cand[g] & {4{issue[g]}};
     assign pick_thread[g]  = cand[g];
@@ -1107,7 +1119,6 @@ module exu_pick
 
   assign lose[0] = (tie & group_turn_q) | (wants_mul[0] & mau_wins);
   assign lose[1] = (tie & ~group_turn_q) | (wants_mul[1] & mau_wins);
-  assign issue   = cand_valid & ~lose;
 
   assign mau_mul_grant = mau_wins;
 
