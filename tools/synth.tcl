@@ -47,8 +47,10 @@ set_keep_registers
 
 # Modules stay apart for reports and for placement by module, while logic
 # is optimized across their borders. The netlist is written flat, with each
-# cell named by the path of its module.
+# cell named by the path of its module. The pick keeps its borders: logic
+# moved across them took the names of its kept nets with it.
 set_keep_hierarchy -all -across
+set_keep_hierarchy exu_pick
 
 read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -59,11 +61,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # The outputs of the pick's last select and the macro side of the
 # base-address operand keep their names, so that the ECO finds them in the
 # routed database and changes only the logic behind them (Nosing-EXU
-# Specification, section 12). A net that equals a port of another name
-# keeps that name (pick_thread for the pick's candidate, issue_valid for
-# its issue). Each point must match here and stand in the written netlist.
+# Specification, section 12). The pick's candidate and issue stand twice,
+# as pick_thread and issue_valid for the R stage and as pick_cand and
+# pick_issue for the pick's own readers, and each pair gets gates of its
+# own. Each point must match here and stand in the written netlist.
 set eco_points {
   pick_thread issue_valid raddr_b ren_b src1_select src2_select early_a
+  pick_cand pick_issue
 }
 set eco_nets {}
 foreach name $eco_points {
@@ -87,7 +91,7 @@ set netlist_file [open $out_dir/$top.v]
 set netlist_text [read $netlist_file]
 close $netlist_file
 foreach name $eco_points {
-  if {![regexp "wire \\\\(\[^ \]*\\.)?$name\\\[" $netlist_text]} {
+  if {![regexp "wire \\\\(\[^ \]*\\.)?$name\[\\\[ \]" $netlist_text]} {
     error "ECO point $name is not a named net of the netlist"
   }
 }
