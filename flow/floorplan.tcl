@@ -282,12 +282,13 @@ source [file dirname [info script]]/pdn.tcl
 # Specification, section 12). Their drivers are kept as well, so that
 # repair neither removes nor restructures the gate behind each name; the
 # loads may still be buffered. Each point must be found.
-set eco_points {pick_thread issue_valid raddr_b ren_b src1_select src2_select {g_group\[[01]\]\.u_ipipe\.early_a}}
+set eco_points {pick_thread issue_valid raddr_b ren_b src1_select src2_select {g_group\[[01]\]\.u_ipipe\.early_a}
+                {u_pick\.g_group\[[01]\]\.pick_cand} {u_pick\.g_group\[[01]\]\.pick_issue}}
 set eco_kept [dict create]
 foreach net [$block getNets] {
   set name [string map {\\ {}} [$net getName]]
   foreach point $eco_points {
-    if {[regexp "^${point}\\\[\[0-9\]+\\\]\$" $name]} {
+    if {[regexp "^${point}(\\\[\[0-9\]+\\\])?\$" $name]} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         error "floorplan: ECO point [$net getName] has no driver"
