@@ -26,6 +26,7 @@ module nosing_exu_tb;
   localparam int DRAIN_LIMIT   = 6000;
   localparam int STREAM_CYCLES = 200;
   localparam int ORDER_LOADS   = 6;
+  localparam int TIE_CYCLES    = 100;
 
   // --------------------------------------------------------------------------
   // Design ports
@@ -507,6 +508,167 @@ module nosing_exu_tb;
   // Tests
   // --------------------------------------------------------------------------
   // ==========================================================================
+  // Ties for the shared units, both groups ready
+  // ==========================================================================
+  // Every thread sends independent FP adds, so a group whose buffers hold an
+  // unpicked op that arrived before cycle p has an FP add as its chosen op
+  // in p. In a cycle in which both groups have one, the priority bit names
+  // the only group that issues, and it flips. This must be the first use of
+  // a shared unit since reset, because group 0 wins the first tie.
+  task automatic fadd_tie_stream(inout bit turn);
+    int          start;
+    int unsigned start_sends [GROUPS];
+    int          arrive [GROUPS][$];
+    int          pick [GROUPS][$];
+    int          last;
+    int          waiting [GROUPS];
+    int          issued [GROUPS];
+    int          ties;
+    int          alone;
+    int          wrong;
+    int          first_wrong;
+    int          winner;
+    string       detail;
+
+    wait_quiescent(DRAIN_LIMIT, "FP adder ties");
+    start = env.cycle;
+    start_sends = env.fe_sends;
+    env.set_mix_all(MIX_FADD);
+    core_cycles(TIE_CYCLES);
+    env.set_mix_all(MIX_NONE);
+    wait_quiescent(DRAIN_LIMIT, "FP adder ties");
+
+    // pick cycles from the completions
+    last = start;
+    for (int t = 0; t < THREADS; t++) begin
+      for (int k = t * 64; k < t * 64 + 64; k++) begin
+        if (env.send_cycle_of[k] > start) begin
+          arrive[t / GROUP_THREADS].push_back(env.send_cycle_of[k]);
+          pick[t / GROUP_THREADS].push_back(env.complete_cycle_of[k] - LAT_FADD);
+          if (env.complete_cycle_of[k] - LAT_FADD > last) begin
+            last = env.complete_cycle_of[k] - LAT_FADD;
+          end
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (arrive[g].size() != int'(env.fe_sends[g] - start_sends[g])) begin
+        env.fail($sformatf("FP adder ties: group %0d sent %0d ops but %0d were found by tag", g,
+                           env.fe_sends[g] - start_sends[g], arrive[g].size()));
+        return;
+      end
+    end
+
+    // each cycle against the priority bit
+    ties = 0;
+    alone = 0;
+    wrong = 0;
+    first_wrong = -1;
+    detail = "";
+    for (int p = start + 1; p <= last; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        waiting[g] = 0;
+        issued[g] = 0;
+        foreach (arrive[g][i]) begin
+          waiting[g] += int'(arrive[g][i] < p && pick[g][i] >= p);
+          issued[g] += int'(pick[g][i] == p);
+        end
+      end
+      if (waiting[0] != 0 && waiting[1] != 0) begin
+        winner = int'(turn);
+        if (issued[winner] != 1 || issued[1 - winner] != 0) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = p;
+            detail = $sformatf("tie %0d in cycle %0d: group 0 issued %0d and group 1 %0d FP adds, group %0d alone must issue",
+                               ties + 1, p, issued[0], issued[1], winner);
+          end
+        end
+        ties++;
+        turn = ~turn;
+      end else begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (issued[g] != int'(waiting[g] != 0)) begin
+            wrong++;
+            if (first_wrong < 0) begin
+              first_wrong = p;
+              detail = $sformatf("cycle %0d without a tie: group %0d had %0d FP adds waiting and issued %0d",
+                                 p, g, waiting[g], issued[g]);
+            end
+          end
+        end
+        alone += int'(waiting[0] != 0 || waiting[1] != 0);
+      end
+    end
+
+    if (wrong != 0) begin
+      env.fail($sformatf("FP adder ties: %0d of %0d cycles against the priority bit, first %s",
+                         wrong, last - start, detail));
+    end else if (ties < TIE_CYCLES / 2) begin
+      env.fail($sformatf("FP adder ties: only %0d ties in %0d cycles", ties, last - start));
+    end
+    $display("note: FP adder ties: %0d ops of group 0 and %0d of group 1, %0d ties and %0d cycles with one group waiting, %0d cycles against the priority bit",
+             arrive[0].size(), arrive[1].size(), ties, alone, wrong);
+  endtask
+
+  // One op in each group, sent in one cycle to an idle cluster, so that
+  // both are chosen in the next cycle and meet at one shared unit.
+  task automatic single_tie(int thread, op_fields_t first, op_fields_t second, string unit_name, inout bit turn,
+                            output int won);
+    int when;
+    int key [GROUPS];
+    int picked [GROUPS];
+    int winner;
+
+    wait_quiescent(DRAIN_LIMIT, unit_name);
+    when = env.cycle + 4;
+    env.add_op_at(thread, first, when);
+    env.add_op_at(thread + GROUP_THREADS, second, when);
+    wait_quiescent(DRAIN_LIMIT, unit_name);
+    key[0] = key_sent(thread, when);
+    key[1] = key_sent(thread + GROUP_THREADS, when);
+    if (key[0] < 0 || key[1] < 0) begin
+      env.fail($sformatf("%s tie: both ops were not sent in cycle %0d", unit_name, when));
+      won = -1;
+      return;
+    end
+    picked[0] = env.complete_cycle_of[key[0]] - unit_latency(first.unit);
+    picked[1] = env.complete_cycle_of[key[1]] - unit_latency(second.unit);
+    won = (picked[1] < picked[0]) ? 1 : 0;
+
+    winner = int'(turn);
+    if (picked[winner] != when + 1 || picked[1 - winner] <= when + 1) begin
+      env.fail($sformatf("%s tie in cycle %0d: group 0 picked in cycle %0d and group 1 in %0d, group %0d must win",
+                         unit_name, when + 1, picked[0], picked[1], winner));
+    end
+    turn = ~turn;
+  endtask
+
+  // The same bit serves all three shared units, so its state after the
+  // stream carries over to ties on the multiplier array and the scratchpad.
+  task automatic shared_unit_ties();
+    bit turn;
+    int won [3];
+    int bank;
+    int word;
+    int other_bank;
+    int other_word;
+
+    turn = 1'b0;
+    fadd_tie_stream(turn);
+    single_tie(0, env.op_reg(UNIT_FMUL, FMUL_MUL, 9, 1, 2), env.op_reg(UNIT_IMUL, IMUL_LO, 9, 3, 4),
+               "multiplier array", turn, won[0]);
+    env.spad_word(1, 0, bank, word);
+    env.spad_word(1 + GROUP_THREADS, 0, other_bank, other_word);
+    single_tie(1, env.op_spad(1'b1, bank, word, 2), env.op_spad(1'b1, other_bank, other_word, 3),
+               "scratchpad", turn, won[1]);
+    single_tie(2, env.op_reg(UNIT_FADD, FADD_SUB, 10, 5, 6), env.op_reg(UNIT_FADD, FADD_ADD, 10, 7, 1),
+               "FP adder", turn, won[2]);
+    $display("note: single ties on the multiplier array, the scratchpad and the FP adder won by groups %0d, %0d and %0d",
+             won[0], won[1], won[2]);
+  endtask
+
+  // ==========================================================================
   // workload: throughput and latency figures, then every unit for activity
   // ==========================================================================
   // load_to_address_cycles is the E cycle of a store whose base register is
@@ -534,6 +696,7 @@ module nosing_exu_tb;
       env.plan_init(t);
     end
     wait_quiescent(DRAIN_LIMIT, "register set-up");
+    shared_unit_ties();
 
     // integer ops, both groups
     env.set_mix_all(MIX_INT);
@@ -1196,6 +1359,7 @@ module nosing_exu_tb;
       UNIT_FADD: return LAT_FADD;
       UNIT_IMUL: return LAT_IMUL;
       UNIT_FMUL: return LAT_FMUL;
+      UNIT_SPAD: return LAT_SPAD;
       default:   return LAT_ALU;
     endcase
   endfunction
