@@ -64,10 +64,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # Specification, section 12). The pick's candidate and issue stand twice,
 # as pick_thread and issue_valid for the R stage and as pick_cand and
 # pick_issue for the pick's own readers, and each pair gets gates of its
-# own. Each point must match here and stand in the written netlist.
+# own. The completion slots that the pick's issue claims (issue_slot) are
+# kept too. Each point must match here and stand in the written netlist.
 set eco_points {
   pick_thread issue_valid raddr_b ren_b src1_select src2_select early_a
-  pick_cand pick_issue
+  pick_cand pick_issue issue_slot
 }
 set eco_nets {}
 foreach name $eco_points {
