@@ -283,7 +283,8 @@ source [file dirname [info script]]/pdn.tcl
 # repair neither removes nor restructures the gate behind each name; the
 # loads may still be buffered. Each point must be found.
 set eco_points {pick_thread issue_valid raddr_b ren_b src1_select src2_select {g_group\[[01]\]\.u_ipipe\.early_a}
-                {u_pick\.g_group\[[01]\]\.pick_cand} {u_pick\.g_group\[[01]\]\.pick_issue}}
+                {u_pick\.g_group\[[01]\]\.pick_cand} {u_pick\.g_group\[[01]\]\.pick_issue}
+                {u_pick\.g_group\[[01]\]\.issue_slot}}
 set eco_kept [dict create]
 foreach net [$block getNets] {
   set name [string map {\\ {}} [$net getName]]
