@@ -9,16 +9,18 @@
 # one synthesis to the next, but gates and nets are numbered afresh and
 # mapped anew, so the two netlists are compared by function. Both are
 # simulated on the same random values at those named points, and each net
-# gets the signature of its values. Kept nets are cut points: downstream
-# logic sees them as inputs, so that a change of a kept net's function is
-# patched on the net itself and not through everything behind it.
+# gets the signature of its values. Kept nets are cut points, where a change
+# of function is patched on the net itself and not through everything
+# behind it.
 #
-# An input of a register, clock gate, macro or output port, and a kept net,
-# whose signature differs from the base's is rebuilt from the ECO netlist,
-# gate by gate, back to nets whose signature the base holds. Signatures with
-# few ones or few zeros say little about a function, so such nets are never
-# taken from the base. The result is proved against the changed RTL after
-# layout; a wrong match fails that proof.
+# The base is judged as it will be once patched: its kept nets carry the
+# ECO's values, and the rest of its logic reads them. An input of a
+# register, clock gate, macro or output port, and a kept net, whose
+# signature then differs from the ECO's is rebuilt from the ECO netlist,
+# gate by gate, back to nets whose signature the base holds. Signatures with few ones or few zeros say little
+# about a function, so such nets are never taken from the base. The result
+# is proved against the changed RTL after layout; a wrong match fails that
+# proof.
 
 import argparse
 import concurrent.futures
@@ -34,7 +36,8 @@ import sys
 import numpy
 
 WORDS = 1024                # 65,536 random vectors
-LEAST_COUNT = 8             # ones and zeros that a reused signature needs
+LEAST_COUNT = 8             # ones and zeros of a signature that tells its net
+PROPOSALS = 4               # base nets tried for a signature that does not
 
 
 def fail(message):
@@ -195,6 +198,21 @@ class Netlist:
             return "const" + net[-1]
         return net[1:].strip() if net.startswith("\\") else net
 
+    def rename_cells(self, renames):
+        for old, new in renames.items():
+            if new in self.cells:
+                fail(f"cell {old} cannot take the name {new}, which another cell has")
+            self.cells[new] = self.cells.pop(old)
+            if old in self.leaf_cells:
+                self.leaf_cells.discard(old)
+                self.leaf_cells.add(new)
+        for table in (self.driver,):
+            for net, (cell, pin) in list(table.items()):
+                if cell in renames:
+                    table[net] = (renames[cell], pin)
+        for net, readers in self.sinks.items():
+            self.sinks[net] = [(renames.get(cell, cell), pin) for cell, pin in readers]
+
     def named_nets(self):
         """Nets that synthesis kept under their source names."""
         names = set()
@@ -232,8 +250,9 @@ ONES = numpy.full(WORDS, numpy.uint64(2**64 - 1), dtype=numpy.uint64)
 ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
 
 
-def simulate(netlist, functions, cuts):
-    """Values of every net, and of each cut net's own cone."""
+def simulate(netlist, functions, cuts, cut_values=None):
+    """Values of every net, and of each cut net's own cone. A cut net takes
+    its value from cut_values, or runs free when none is given."""
     values = {"const0": ZEROS, "const1": ONES}
     cones = {}
     order = []
@@ -284,7 +303,7 @@ def simulate(netlist, functions, cuts):
             result = ONES if result else ZEROS
         if net in cuts:
             cones[net] = result
-            values[net] = random_words("cut:" + net)
+            values[net] = random_words("cut:" + net) if cut_values is None else cut_values[net]
         else:
             values[net] = result
     return values, cones
@@ -367,14 +386,19 @@ class Shape:
 # both equal for every value of the registers, ports, macros and kept nets
 # that their cones start from; the signatures only propose the pair.
 class Miter:
-    def __init__(self, solver, cuts):
+    """The base side reads each kept net as the ECO's cone of that net, and
+    the ECO side runs through its kept nets, so both sides start from the
+    registers, ports and macros alone."""
+
+    def __init__(self, solver, cuts, eco):
         self.solver = solver
         self.cuts = cuts
+        self.eco = eco
         self.checks = 0
         self.proved = 0
         self.lock = threading.Lock()
 
-    def encode(self, netlist, root, variables, clauses, shared, prefix, root_cut=True):
+    def encode(self, netlist, root, variables, clauses, shared, prefix, root_cut=True, done=None):
         def variable(key):
             if key not in variables:
                 variables[key] = len(variables) + 1
@@ -388,17 +412,21 @@ class Miter:
                 return "port:" + net
             if driver[0] in netlist.leaf_cells:
                 return f"leaf:{driver[0]}.{driver[1]}"
-            if net in self.cuts and (net != root or not root_cut):
-                return "cut:" + net
             return None
 
+        def composed(net):
+            return prefix != "eco" and net in self.cuts and (net != root or not root_cut)
+
+        if done is None:
+            done = {}
         stack = [root]
-        done = set()
         while stack:
             net = stack.pop()
-            if net in done:
+            if (prefix, net) in done:
                 continue
-            done.add(net)
+            done[(prefix, net)] = True
+            if composed(net):
+                continue
             key = leaf_key(net)
             if key is not None:
                 shared[(prefix, net)] = variable(key)
@@ -422,9 +450,13 @@ class Miter:
                 literals = []
                 for name, negated in term:
                     input_net = conns[name]
-                    stack.append(input_net)
-                    literal = variable((prefix, input_net)) if leaf_key(input_net) is None \
-                        else variable(leaf_key(input_net))
+                    if composed(input_net):
+                        literal = self.encode(self.eco, input_net, variables, clauses, shared, "eco",
+                                              root_cut=False, done=done)
+                    else:
+                        stack.append(input_net)
+                        literal = variable((prefix, input_net)) if leaf_key(input_net) is None \
+                            else variable(leaf_key(input_net))
                     literals.append(-literal if negated else literal)
                 if len(literals) == 1:
                     term_variables.append(literals[0])
@@ -439,6 +471,8 @@ class Miter:
                 clauses.append([output, -term_variable])
             if leaf_key(net) is None:
                 pass
+        if composed(root):
+            return self.encode(self.eco, root, variables, clauses, shared, "eco", root_cut=False, done=done)
         return variable(leaf_key(root) or (prefix, root))
 
     def equal(self, base, base_net, eco, eco_net, root_cut=True):
@@ -448,8 +482,9 @@ class Miter:
         variables = {}
         clauses = []
         shared = {}
-        first = self.encode(base, base_net, variables, clauses, shared, "base", root_cut)
-        second = self.encode(eco, eco_net, variables, clauses, shared, "eco", root_cut)
+        done = {}
+        first = self.encode(base, base_net, variables, clauses, shared, "base", root_cut, done)
+        second = self.encode(eco, eco_net, variables, clauses, shared, "eco", root_cut, done)
         clauses.append([first, second])
         clauses.append([-first, -second])
         text = f"p cnf {len(variables)} {len(clauses)}\n" + \
@@ -494,6 +529,52 @@ def sink_points(netlist):
     return points
 
 
+def check_loops(base, new_cells, targets):
+    """The patched netlist must hold no loop of gates: base gates read a
+    changed kept net from its new driver, new gates read base and new nets."""
+    successors = {}
+
+    def node(reference):
+        return reference if reference.startswith(("base:", "new:", "const")) else "base:" + reference
+
+    for cell, (master, conns) in base.cells.items():
+        if cell in base.leaf_cells:
+            continue
+        outputs = ["base:" + net for pin, net in conns.items() if base.pins[master].get(pin) == "OUTPUT"]
+        for pin, net in conns.items():
+            if base.pins[master].get(pin) == "OUTPUT":
+                continue
+            source = node(targets[net]) if net in targets else "base:" + net
+            successors.setdefault(source, []).extend(outputs)
+    for cell, (master, conns) in new_cells.items():
+        outputs = [net for pin, net in conns.items() if base.pins[master].get(pin) == "OUTPUT"]
+        for pin, net in conns.items():
+            if base.pins[master].get(pin) != "OUTPUT":
+                successors.setdefault(node(net), []).extend(outputs)
+    state = {}
+    for start in list(successors):
+        if state.get(start):
+            continue
+        stack = [(start, iter(successors.get(start, [])))]
+        path = [start]
+        state[start] = 1
+        while stack:
+            current, children = stack[-1]
+            child = next(children, None)
+            if child is None:
+                state[current] = 2
+                stack.pop()
+                path.pop()
+                continue
+            if state.get(child) == 1:
+                loop = path[path.index(child):] + [child]
+                fail("the patch closes a loop: " + " -> ".join(loop[:12]))
+            if not state.get(child):
+                state[child] = 1
+                stack.append((child, iter(successors.get(child, []))))
+                path.append(child)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
@@ -514,6 +595,22 @@ def main():
     if base.top != eco.top or base.ports != eco.ports:
         fail("the netlists differ in their top module or ports, which the ECO keeps")
 
+    # A register's cell name ends in the form that synthesis chose for it
+    # ($_DFF_P_, $_SDFF_PP0_ ..), which can differ between two syntheses.
+    # The ECO's registers take the names of the base's where only the
+    # ending differs.
+    def stem(name):
+        return re.sub(r"\$_[A-Z0-9_]+$", "", name)
+
+    base_stems = {}
+    for cell in base.leaf_cells:
+        base_stems.setdefault(stem(cell), []).append(cell)
+    renames = {}
+    for cell in eco.leaf_cells:
+        if cell not in base.cells and len(base_stems.get(stem(cell), [])) == 1:
+            renames[cell] = base_stems[stem(cell)][0]
+    eco.rename_cells(renames)
+
     # leaves: every base leaf stays, the ECO may add flops
     # the routed base adds taps, clock buffers and scan flops' pins; only
     # registers, clock gates and macros must stay
@@ -532,30 +629,18 @@ def main():
         if len(classes) > 1 and classes != {"SDFH", "DFFHQN"}:
             fail(f"{cell} changed from {base.cells[cell][0]} to {eco.cells[cell][0]}")
 
-    # cut points: kept nets of both netlists
+    # cut points: kept nets of both netlists; the base with the ECO's values
+    # on them
     cuts = base.named_nets() & eco.named_nets()
-    base_values, base_cones = simulate(base, functions, cuts)
-    eco_values, eco_cones = simulate(eco, functions, cuts)
-
-    # base nets by signature: gates before buffers, kept nets by their cone
-    available = {}
-    for net, words in base_values.items():
-        if net.startswith("const") or net in cuts or not telling(words):
-            continue
-        key = signature(words)
-        driver = base.driver.get(net)
-        buffered = driver is not None and driver[0] not in base.leaf_cells \
-            and BUFFERS.match(cell_class(base.cells[driver[0]][0]))
-        if key not in available or (available[key][1] and not buffered):
-            available[key] = (net, buffered)
-    for net, words in base_cones.items():
-        if telling(words):
-            available[signature(words)] = (net, False)
-    cut_values = {signature(base_values[net]): net for net in cuts}
+    eco_values, _ = simulate(eco, functions, set())
+    eco_cones = eco_values
+    base_values, base_cones = simulate(base, functions, cuts, eco_values)
 
     # changed inputs of leaves and ports, and kept nets whose cone changed
     base_points = sink_points(base)
     eco_points = sink_points(eco)
+    changed_cuts = {net for net in cuts if not numpy.array_equal(eco_cones[net], base_cones[net])}
+
     changed = []
     for point, net in sorted(eco_points.items()):
         if point[1] == "CLK":
@@ -572,11 +657,10 @@ def main():
             continue
         if not numpy.array_equal(eco_values[net], base_values[base_points[point]]):
             changed.append((point, net))
-    changed_cuts = {net for net in cuts if not numpy.array_equal(eco_cones[net], base_cones[net])}
 
     # What the simulation found equal is proved equal, where the structure
     # differs; a change that no vector showed is found here.
-    miter = Miter(args.solver.split(), cuts)
+    miter = Miter(args.solver.split(), cuts, eco)
     base_shape = Shape(base, cuts)
     eco_shape = Shape(eco, cuts)
     changed_points = {point for point, _ in changed}
@@ -627,6 +711,25 @@ def main():
     found_by_simulation = len(changed_cuts - declared)
     changed_cuts |= declared
 
+    # base nets by signature: gates before buffers, kept nets by their cone.
+    # A net behind a changed kept net carries its value with the patch in
+    # place, and the finished patch is checked for loops.
+    # Pick logic is seldom one under random values, so a signature with few
+    # ones or zeros still proposes a few base nets, the kept nets' cones
+    # first, and the solver decides.
+    available = {}
+    for net, words in base_cones.items():
+        available.setdefault(signature(words), []).append((0, net))
+    for net, words in base_values.items():
+        if net.startswith("const") or net in cuts:
+            continue
+        driver = base.driver.get(net)
+        buffered = driver is not None and driver[0] not in base.leaf_cells \
+            and BUFFERS.match(cell_class(base.cells[driver[0]][0]))
+        available.setdefault(signature(words), []).append((2 if buffered else 1, net))
+    for key in available:
+        available[key] = [net for _, net in sorted(available[key])]
+
     # rebuild from the ECO netlist back to what the base holds
     new_cells = {}
     patch_of = {}
@@ -648,7 +751,12 @@ def main():
                 stack.pop()
                 continue
             # a kept net, or a buffer of one, is the kept net of the ECO
-            kept = current if current in cuts else cut_values.get(signature(eco_values[current]))
+            kept = current if current in cuts else None
+            source = current
+            while kept is None and eco.driver.get(source) and eco.driver[source][0] not in eco.leaf_cells \
+                    and BUFFERS.match(cell_class(eco.cells[eco.driver[source][0]][0])):
+                source = eco.cells[eco.driver[source][0]][1]["A"]
+                kept = source if source in cuts else None
             if kept is not None and kept not in changed_cuts:
                 patch_of[current] = "base:" + kept
                 stack.pop()
@@ -662,9 +770,13 @@ def main():
                 continue
             words = eco_cones[current] if kept is not None else eco_values[current]
             key = signature(words)
-            if kept is None and key in available and telling(words) \
-                    and miter.equal(base, available[key][0], eco, current):
-                patch_of[current] = "base:" + available[key][0]
+            proposals = available.get(key, [])[:1 if telling(words) else PROPOSALS] if kept is None else []
+            if kept is None and hint[0] is not None and hint[0] not in proposals \
+                    and numpy.array_equal(hint[1], words):
+                proposals = [hint[0]] + proposals
+            match = next((candidate for candidate in proposals if miter.equal(base, candidate, eco, current)), None)
+            if match is not None:
+                patch_of[current] = "base:" + match
                 stack.pop()
                 continue
             driver = eco.driver.get(current)
@@ -698,9 +810,19 @@ def main():
             stack.pop()
         return patch_of[net]
 
+    # The logic behind a changed input or kept net most often holds the
+    # base's own logic of that input or net whole, which is tried first.
+    hint = [None, None]
+
+    def resolve_for(net, base_net):
+        hint[0], hint[1] = (base_net, base_cones.get(base_net, base_values.get(base_net))) \
+            if base_net is not None else (None, None)
+        return resolve(net)
+
     miter.checks = 0
     miter.proved = 0
-    reconnect = [(cell, pin, resolve(net)) for (cell, pin), net in changed if cell not in new_flops]
+    reconnect = [(cell, pin, resolve_for(net, base_points.get((cell, pin))))
+                 for (cell, pin), net in changed if cell not in new_flops]
     flop_pins = []
     for cell in new_flops:
         master, conns = eco.cells[cell]
@@ -708,8 +830,9 @@ def main():
             if eco.pins[master].get(pin) == "OUTPUT":
                 flop_pins.append((cell, pin, "new:" + net, "out"))
             elif pin != "CLK":
-                flop_pins.append((cell, pin, resolve(net), "in"))
-    moved_cuts = [(net, resolve(net)) for net in sorted(changed_cuts)]
+                flop_pins.append((cell, pin, resolve_for(net, None), "in"))
+    moved_cuts = [(net, resolve_for(net, net)) for net in sorted(changed_cuts)]
+    check_loops(base, new_cells, dict(moved_cuts))
     reused, proposed = miter.proved, miter.checks
     changed_cuts = sorted(changed_cuts)
 
