@@ -217,14 +217,22 @@ proc eco_anchor {inst} {
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-# two rounds, so that gates between new gates start near both
-for {set round 0} {$round < 2} {incr round} {
+# rounds until every new gate has a place, and two more, so that gates
+# between new gates start near both sides
+set rounds_left 2
+for {set round 0} {$round < 16 && $rounds_left > 0} {incr round} {
+  set unplaced 0
   foreach inst $new_insts {
     set anchor [eco_anchor $inst]
     if {$anchor ne ""} {
       $inst setLocation {*}$anchor
       $inst setPlacementStatus PLACED
+    } else {
+      incr unplaced
     }
+  }
+  if {$unplaced == 0} {
+    incr rounds_left -1
   }
 }
 foreach inst $new_insts {
@@ -377,10 +385,35 @@ foreach inst $held {
 }
 
 # A second round may also size base cells, with no buffer added to or taken
-# from a base net; legalization then moves the cells that grew and their
-# neighbours, and each one counts against the 1% of the specification.
+# from a base net, but only cells on failing paths through the patch;
+# legalization then moves the cells that grew and their neighbours, and each
+# one counts against the 1% of the specification.
 estimate_parasitics -placement
+set on_patch [dict create]
+foreach path [find_timing_paths -path_delay max -through [get_nets eco.*] -slack_max 0 \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin_name [string map {\\ {}} [get_full_name [get_property $point pin]]]
+    set slash [string last / $pin_name]
+    if {$slash > 0} {
+      dict set on_patch [string range $pin_name 0 [expr {$slash - 1}]] 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_place $name] && ![dict exists $on_patch [string map {\\ {}} $name]]
+      && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "eco: [dict size $on_patch] cells on failing paths through the patch may be sized"
 repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
