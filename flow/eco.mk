@@ -138,3 +138,16 @@ eco-views: $(ECO_FLOW)/5_route.odb
 	  views check-liberty check-liberty-fails
 
 eco: eco-layout
+
+# ----------------------------------------------------------------------------
+# Port and pick paths of both revisions
+# ----------------------------------------------------------------------------
+# The worst setup path at SS from each load-return port and through the
+# pick's candidate and issue, on the routed base and on the ECO revision.
+.PHONY: eco-paths
+eco-paths: $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/6_final.odb
+	PATHS_DB=$(FLOW_BUILD)/6_final.odb PATHS_SPEF=$(FLOW_BUILD)/6_final.spef \
+	  PATHS_OUT=$(ECO_DIR)/paths_base.txt $(PNR) flow/eco_paths.tcl > $(ECO_DIR)/paths_base.log 2>&1
+	PATHS_DB=$(ECO_FLOW)/6_final.odb PATHS_SPEF=$(ECO_FLOW)/6_final.spef \
+	  PATHS_OUT=$(ECO_DIR)/paths_eco.txt $(PNR) flow/eco_paths.tcl > $(ECO_DIR)/paths_eco.log 2>&1
+	@echo "base:"; cat $(ECO_DIR)/paths_base.txt; echo "ECO revision:"; cat $(ECO_DIR)/paths_eco.txt
