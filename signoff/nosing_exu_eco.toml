@@ -22,7 +22,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 start  = "build/flow/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["u_pick.g_group*.early_allow_q*", "g_group*.u_ipipe.r_head_q*"]
+except = ["u_pick.g_group*.early_allow_q*", "u_pick.g_group*.early_commit_q*"]
 reason = "the ECO's four flops join existing clock leaves, which adds them as sinks of the frozen tree"
 
 # ============================================================================
@@ -34,7 +34,7 @@ reason = "the ECO's four flops join existing clock leaves, which adds them as si
 figure = "bench_load_to_address_cycles"
 max    = 2
 
-# 1% of the base's 57,444 placed cells (signoff-5)
+# 1% of the base's 57,445 placed cells (signoff-7)
 [[goal]]
 figure = "cells_moved"
 max    = 574
