@@ -91,8 +91,10 @@ proc by_y {a b} {
 proc by_x {a b} {
   return [expr {[flop_x $a] - [flop_x $b]}]
 }
+# The database keeps the brackets of a netlist's escaped names escaped, as
+# in stage1\[0\], so they come off before the name is matched.
 proc is_sync_first_stage {inst} {
-  return [regexp {\.stage1(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  return [regexp {\.stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]]
 }
 
 # chain numbers go to the clock with the most flops first
