@@ -130,16 +130,19 @@ abstract: $(FLOW_BUILD)/nosing_exu.lef
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the same check must refuse a copy with a macro turned and a pin moved east
+# the same check must refuse a copy with a macro turned and a pin moved east,
+# and a chain list that ends a chain on a synchronizer's first stage
 check-floorplan-fails: $(FLOW_BUILD)/3_place.def
 	@mkdir -p $(FLOW_BUILD)/bad
 	@$(OPENROAD) tests/cases/floorplan_bad.tcl > $(FLOW_BUILD)/bad/make_bad.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/bad/make_bad.log; exit 1; }
-	@if FLOW_CHECK_DEF=$(FLOW_BUILD)/bad/3_place_bad.def $(OPENROAD) scripts/check_floorplan.tcl \
-	    > $(FLOW_BUILD)/bad/check.log 2>&1; then \
+	@if FLOW_CHECK_DEF=$(FLOW_BUILD)/bad/3_place_bad.def FLOW_CHECK_CHAINS=$(FLOW_BUILD)/bad/scan_chains_bad.txt \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	elif ! grep -q '^FAIL pin_inside' $(FLOW_BUILD)/bad/check.log; then \
 	  echo "check_floorplan missed the pin beyond the die"; exit 1; \
+	elif ! grep -q 'ends on a synchronizer first stage' $(FLOW_BUILD)/bad/check.log; then \
+	  echo "check_floorplan missed the chain that ends on a synchronizer's first stage"; exit 1; \
 	else \
 	  grep '^FAIL' $(FLOW_BUILD)/bad/check.log; echo "check_floorplan refuses the bad floorplan"; \
 	fi

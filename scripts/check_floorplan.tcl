@@ -379,7 +379,8 @@ proc run_checks {} {
       }
       set previous [[$inst findITerm QN] getNet]
     }
-    if {[regexp {\.stage1(\[[0-9]+\])?(\$|$)} [lindex $flops end]]} {
+    # the chain file keeps the brackets of escaped names escaped
+    if {[regexp {\.stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [lindex $flops end]]]} {
       lappend problems "chain $index ends on a synchronizer first stage"
     }
     if {![driven_from [[$block findBTerm "scan_out\[$index\]"] getNet] $previous]} {

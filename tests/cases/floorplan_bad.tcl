@@ -4,7 +4,8 @@
 # Writes a copy of the placed DEF that the floorplan check must refuse: one
 # integer register-file macro turned from MY to R0, one front-end pin moved
 # from the north edge to the east edge, and one front-end pin centred on the
-# north edge, so that half of it lies beyond the die.
+# north edge, so that half of it lies beyond the die. A copy of the chain
+# list ends the hclk chain on a synchronizer's first stage.
 
 set build    $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -54,3 +55,27 @@ if {$turned != 1} {
 }
 file mkdir $build/bad
 write_def $build/bad/3_place_bad.def
+
+# chain list whose hclk chain ends on a synchronizer's first stage
+set channel [open $build/scan_chains.txt]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set first_stage [lsearch -regexp $lines {\.stage1\\\[0\\\]}]
+set last_hclk -1
+set in_hclk 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^chain } $line]} {
+    set in_hclk [string match "* hclk *" $line]
+  } elseif {$in_hclk} {
+    set last_hclk $index
+  }
+}
+if {$first_stage < 0 || $last_hclk < 0} {
+  error "floorplan_bad: no first stage ($first_stage) or hclk chain ($last_hclk) in the chain list"
+}
+set moved [lindex $lines $first_stage]
+set lines [linsert [lreplace $lines $first_stage $first_stage] $last_hclk $moved]
+set channel [open $build/bad/scan_chains_bad.txt w]
+puts $channel [join $lines "\n"]
+close $channel
