@@ -294,8 +294,11 @@ foreach flop $new_flops {
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
+    # a flop that another new flop already precedes is passed by, so that
+    # each new flop has a neighbour of its own in the chain list
     if {$inst eq $flop || [lsearch -exact $new_flops $inst] >= 0
-        || ![string match SDFH* [[$inst getMaster] getName]]} {
+        || ![string match SDFH* [[$inst getMaster] getName]]
+        || [dict exists $inserted [string map {\\ {}} [$inst getName]]]} {
       continue
     }
     lassign [$inst getLocation] x y
