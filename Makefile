@@ -46,6 +46,10 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
+# RELEASE=1 applies the release bars to both sign-off runs, under which an
+# open item fails.
+SIGNOFF_RELEASE := $(if $(RELEASE),--release)
+
 # Both revisions from their sources: the base's files, its sign-off run and
 # own checks (floorplan and scan targets of the placed layout, the routed
 # layout's M7 reservation, the abstract, a scan shift through every chain of
@@ -53,13 +57,13 @@ early: $(PLACED_DEF)
 # check; then the ECO on the routed base, its proofs, its sign-off run, its
 # own checks and its views. Every step runs, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG); status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_RELEASE); status=$$?; \
 	$(MAKE) check-floorplan check-m7 check-abstract || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) views check-liberty check-liberty-fails || status=1; \
 	$(MAKE) eco-layout eco-equivalence || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --out build/signoff/$(TOP)_eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
 	exit $$status
