@@ -38,3 +38,22 @@ eco-signoff-4 bench and mutants of eco-3 with the stray return in every thread,s
 make-signoff-1 make signoff from a clean checkout of 11efc87,sign-off of both revisions,60904,57.45,-171.5,,6.9,0,0,22844,release_1_0.rst
 release-base release run of the base configuration,sign-off (release),57444,55.88,48.6,0.0,6.7,0,0,22844,release_1_0.rst
 release-eco release run of the ECO configuration,sign-off (release),60904,57.45,-171.5,-83760,6.9,0,0,22844,release_1_0.rst
+route-8 base with the pick's own candidate and issue kept,detailed route,58004,55.98,22.4,0.0,6.6,not read,0,22844,eco_deferred_commit.rst
+signoff-6 whole sign-off of route-8,sign-off,58004,55.98,32.7,0.0,5.9,0,0,22844,eco_deferred_commit.rst
+patch-1 deferred commit with the claims skipping the commit's slot,patch on route-8,,,,,,,,,eco_deferred_commit.rst
+patch-2 load and MAU claims and issue slots kept,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-3 base judged with the ECO's values on its kept nets,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-4 return's claim deferred beside an early store,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-5 base nets behind changed kept nets reused,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-6 base selects kept whole in the ECO RTL,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-7 rare nets proposed to the solver,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+patch-8 base logic of each input tried first,patch on the synthesized base,,,,,,,,,eco_deferred_commit.rst
+route-9 base with issue_slot kept as well,detailed route,57445,56.06,28.6,0.0,5.7,not read,0,22844,eco_deferred_commit.rst
+eco-4 deferred commit on route-9,placement (stopped),,,-354.2,,,,,22844,eco_deferred_commit.rst
+eco-5 deferred commit on route-9,detailed route,58840,56.63,22.4,0.0,5.1,not read,0,22844,eco_deferred_commit.rst
+signoff-7 whole sign-off of route-9,sign-off,57445,56.06,29.7,0.0,5.2,0,0,22844,eco_deferred_commit.rst
+route-10 base with no scan chain ending on a synchronizer,detailed route,57349,55.90,42.5,0.0,7.1,0 (4 gcells over adjusted capacity),0,22844,eco_deferred_commit.rst
+eco-6 deferred commit on route-10,placement (stopped),,,-459.7,,,,,22844,eco_deferred_commit.rst
+eco-7 deferred commit on route-10,detailed route,58780,56.46,14.6,0.0,6.9,16 after incremental global route,0,22844,eco_deferred_commit.rst
+signoff-8 whole sign-off of route-10,sign-off,57349,55.90,42.7,0.0,6.3,0,0,22844,eco_deferred_commit.rst
+eco-signoff-5 whole sign-off of eco-7,sign-off,58780,56.46,23.8,0.0,6.3,0,0,22844,eco_deferred_commit.rst
