@@ -15,9 +15,10 @@ in Verilator and in gate-level simulation of the synthesized and final
 netlists, and times the routed layout in both modes at SS, TT and FF. Placement
 figures come from the placement of the 45,893-cell netlist unless a run is
 named. Power and IR drop rest on a typical-only macro view, so they are
-estimates. The ECO revision has since been built on the base signed off in
-signoff-5, and misses its timing, so the part of DR-5 that concerns it is
-still open. After the fixes of the second review (Table 2) the
+estimates. The first ECO revision, built on the base signed off in
+signoff-5, missed its timing. Its closure structure was then reviewed (Table 3)
+and replaced by a deferred commit, whose runs cover the part of DR-5 that
+concerns the ECO. After the fixes of the second review (Table 2) the
 base was laid out and signed off again in signoff-3 and signoff-4, where every
 testbench run of Table 1 passes again on the RTL and in gate-level simulation
 of both netlists. The layout figures of Table 1 are those of the first
@@ -54,13 +55,14 @@ signed-off layout.
 | wake-up from the     | lsu_load_valid and its tag (530 ps in) enter |          | a last select ahead of the read addresses,   | wake-up select and of the    | addresses +220.2 ps, load tag into the |
 | port does not fit    | the pick loop. From the south edge to a pick |          | both outcomes computed first. The select is  | load-tag compares in the     | pick +48.5 ps. Routed base: every      |
 | the pick loop        | in the north band, with a tag compare and    |          | driven by the register wakeup_select_q, set  | base, and the ECO revision's | setup path at SS has +48.6 ps or more  |
-|                      | the whole arbitration after it, the path     |          | from the load-return buffer head. The port's | sign-off                     | (signoff-5). ECO revision: misses      |
-|                      | misses by 200 to 450 ps, and the ECO may not |          | tag is compared on arrival and the results   |                              | setup at SS by 171.5 ps, from the load |
-|                      | rebuild the pick.                            |          | are registered in the pick, so the port ends |                              | tag through the early select into the  |
-|                      |                                              |          | at a register. The load-return pins sit at   |                              | issue fan-out (eco-signoff-2), after   |
-|                      |                                              |          | the south centre. The ECO adds its early     |                              | three attempts; open                   |
-|                      |                                              |          | pick as OR terms on the outputs of that      |                              |                                        |
-|                      |                                              |          | select.                                      |                              |                                        |
+|                      | the whole arbitration after it, the path     |          | from the load-return buffer head. The port's | sign-off (Table 3)           | (signoff-5). First ECO revision:       |
+|                      | misses by 200 to 450 ps, and the ECO may not |          | tag is compared on arrival and the results   |                              | missed setup at SS by 171.5 ps, from   |
+|                      | rebuild the pick.                            |          | are registered in the pick, so the port ends |                              | the load tag through the early select  |
+|                      |                                              |          | at a register. The load-return pins sit at   |                              | into the issue fan-out                 |
+|                      |                                              |          | the south centre. The ECO joins its early    |                              | (eco-signoff-2), after three attempts. |
+|                      |                                              |          | pick to the last gate of that select and     |                              | Deferred commit: Table 3               |
+|                      |                                              |          | commits the pick state one cycle later       |                              |                                        |
+|                      |                                              |          | (Table 3).                                   |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | DR-6 First transfer  | The front end leaves reset holding two       | serious  | The front end leaves reset with no credits   | bench runs reset_core and    | passes on the RTL and in gate-level    |
 | after a reset falls  | credits per thread and sends an op in the    |          | and the cluster grants them after its own    | reset_ahb (an fe op and an   | simulation of the synthesized and      |
@@ -206,13 +208,13 @@ signed off in signoff-2.
 |                      | long as the stream lasts. Separate integer   |          | SCHED_DEPTH ahead.                           |                              | gate-level simulation (signoff-4)      |
 |                      | and FP throughput runs pass.                 |          |                                              |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
-| R2-4 ECO bypass      | Load A is accepted in cycle 0 and its        | serious  | The ECO wakes a dependent early only when    | ECO test plan (Nosing-EXU    | pass on the ECO RTL (eco-signoff-2     |
-| takes another load's | dependent picked then. In R, cycle 1, the    |          | load_ready is high and the return will be    | Specification, section       | bench), with load-to-address 2 for the |
-| data                 | port already carries load B, so a bypass     |          | the buffer head in the next cycle, and takes | 13.5): single return, back   | early cases and 7 for the queued one,  |
-|                      | from the port gives B's data. With an older  |          | the data from that head in R. Otherwise the  | to back, queued return, held | and on the base RTL with 3; each       |
-|                      | load waiting at the buffer head, A is second |          | base wake-up stands (Nosing-EXU              | return and stray return, in  | case's check was seen to fail on a bad |
-|                      | and the head is wrong too. A load held by    |          | Specification, section 12).                  | both groups                  | copy                                   |
-|                      | load_ready low would wake its dependent      |          |                                              |                              |                                        |
+| R2-4 ECO bypass      | Load A is accepted in cycle 0 and its        | serious  | The ECO wakes a dependent early only when    | ECO test plan (Nosing-EXU    | pass on the first ECO revision's RTL   |
+| takes another load's | dependent picked then. In R, cycle 1, the    |          | load_ready is high and the return will be    | Specification, section       | (eco-signoff-2 bench), with            |
+| data                 | port already carries load B, so a bypass     |          | the buffer head in the next cycle, and takes | 13.5): single return, back   | load-to-address 2 for the early cases  |
+|                      | from the port gives B's data. With an older  |          | the data from that head in R. Otherwise the  | to back, queued return, held | and 7 for the queued one, and on the   |
+|                      | load waiting at the buffer head, A is second |          | base wake-up stands (Nosing-EXU              | return and stray return, in  | base RTL with 3; each case's check was |
+|                      | and the head is wrong too. A load held by    |          | Specification, section 12).                  | both groups                  | seen to fail on a bad copy. Deferred   |
+|                      | load_ready low would wake its dependent      |          |                                              |                              | commit: pass in eco-signoff-5          |
 |                      | before its data is captured.                 |          |                                              |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | R2-5 Load completion | The load tag carries only register file,     | serious  | Already handled. The pick keeps the          | bench run hazards, with      | passes on the previous and the current |
@@ -223,3 +225,162 @@ signed off in signoff-2.
 |                      | saved tag per thread passes single-load      |          | 5.5). The request tag is unchanged.          |                              |                                        |
 |                      | tests.                                       |          |                                              |                              |                                        |
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
+
+Review of the ECO closure structure
+===================================
+
+The closure structure of the ECO revision was reviewed against the
+requirements and the plan, as first drafted for an early pick decided in one
+cycle with a 2:1 select at each changed endpoint. EC-1 to EC-5 are serious
+and led to the deferred commit of the Nosing-EXU Specification, section 12.2.
+The last row is a change that the RTL makes to the reviewed structure, with
+its hazard and the tests that cover it. Table 3 gives each finding, the fix or
+the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 7 24 17 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - EC-1 An early outcome from registers loses a transfer in the fire
+       cycle
+     - A thread's only op is picked early while fe delivers its next op. The
+       base writes the arriving op into the buffer, but an outcome computed
+       from registers alone does not see the arrival, so the op and its
+       credit are lost and the thread hangs. A request credit leaks the same
+       way when the LSU accepts a request of the group in that cycle.
+     - serious
+     - The pick state of the early op is committed in the next cycle by the
+       base's own logic, which reads the fe and request accepts as usual
+       (Nosing-EXU Specification, section 12.2).
+     - bench run hazards of the ECO revision, cases bypass_with_arrival
+       (early pick in the cycle in which fe delivers to the same thread) and
+       bypass_with_accept (early pick in the cycle in which the LSU accepts
+       a request of the group, followed by a check of the request credits),
+       in both groups
+     - pass in eco-signoff-5
+   * - EC-2 The list of changed endpoints is about seven times too short
+     - Beside the pops, the R stage and the B-side pins, an early load must
+       set its scoreboard bit, allocate its outstanding-load entry and mark
+       its issue, and an early store must claim its completion slot. That
+       makes 739 changed endpoints a group, about 1,480 in all, close to the
+       1,438 of the first ECO revision. Built to the short list, an early
+       store never completes, and a later reader of the early load's
+       destination reads the old value.
+     - serious
+     - The deferred commit. Only the commit register, r_valid_q, the R-stage
+       fields and the B-side read see the port, and the base's own logic
+       sets the pick state in the commit cycle.
+     - bench run hazards of the ECO revision, cases bypass_store_completion
+       (an early store checked to completion) and bypass_load_reader (an op
+       that reads the early load's destination, arriving before the
+       transfer, in its cycle, in the commit cycle or in the cycle after),
+       in both groups
+     - pass in eco-signoff-5
+   * - EC-3 A second memory op commits beside the early one
+     - Only the early op's thread is held in the commit cycle. With 15 of 16
+       outstanding-load entries used and one request credit left, a load of
+       another thread picked in that cycle commits with the early load. Both
+       take the same entry, and one return is dropped as stray.
+     - serious
+     - The group's base pick is held in the commit cycle.
+     - bench run hazards of the ECO revision, case bypass_last_credit (an
+       early load with one request credit and one entry left while another
+       thread of the group has a ready load), in both groups
+     - pass in eco-signoff-5
+   * - EC-4 No margin at the R-stage clock-gate enable
+     - From the port to the gate enable, 60 ps of wire, 165 ps of compare
+       and fire, 55 ps of OR, 120 to 160 ps of fan-out and 55 ps of select
+       take all of about 456 ps.
+     - serious
+     - The R-stage gate opens when any thread is eligible, which needs an
+       empty or held base pick, so no gate enable sees the port. The tag's
+       thread bits select the R fields in parallel with the compare, and the
+       fire reaches only the commit register and r_valid_q.
+     - placed and signed-off timing at SS of every path from
+       lsu<g>_load_valid and lsu<g>_load_tag, runs eco-7 (layout timing by
+       ``make eco-paths``) and eco-signoff-5 (sign-off)
+     - worst port path +26.8 ps at SS on eco-7 (lsu1_load_tag into
+       load_wants_q of group 1). In eco-signoff-5 no port path is among the worst, and the whole block has
+       +23.8 ps at SS
+   * - EC-5 A 2:1 select after each base cone breaks the base's own paths
+     - The base pick's empty outcome reaches those endpoints with +48.6 ps,
+       and an AO22 select costs about 55 ps.
+     - serious
+     - The early terms join the base's last gate (AO21 to AO211, about
+       10 ps). The ECO's run record gives the slack of the base's worst pick
+       path before and after.
+     - signed-off timing at SS of the base's worst pick path, before and
+       after the ECO, runs route-10 and eco-7 (``make eco-paths``) and
+       signoff-8 and eco-signoff-5 (sign-off)
+     - worst pick path +100.6 ps before (route-10) and +14.6 ps after
+       (eco-7) at SS. The ECO's new drivers of the candidate and issue cost
+       about 100 ps, not 10. The whole block has +42.7 ps at SS in signoff-8 and +23.8 ps in
+       eco-signoff-5
+   * - Pick of group 1 far from the load-return pins
+     - The pick of group 1 sits about 100 um from the load-return pins, not
+       beside them.
+     - minor
+     - The budget counts 80 ps of buffered wire (Nosing-EXU Specification,
+       section 12.2).
+     - the port timing of EC-4
+     - +26.8 ps from lsu1_load_tag and +74.5 ps from lsu1_load_valid on
+       eco-7
+   * - Eligibility in registers
+     - Eligibility registered per thread would add eight flops.
+     - minor
+     - Eligibility is computed in the fire cycle from registers.
+       early_allow_q and the commit register of each group are the only new
+       flops.
+     - equivalence of the ECO netlist with the patched RTL, and the flop
+       count of the ECO netlist
+     - four new flops (early_allow_q and early_commit_q of each group), and
+       both proofs of eco-7 pass
+   * - Completion slot of an early store
+     - A load claims no completion slot at its pick, but a store does, and
+       an early store is committed a cycle late.
+     - minor
+     - The store's slot is claimed in the commit cycle at LAT_ALU - 1. A
+       store is eligible only while the group's MAU op is not ending, and a
+       return taken beside an eligible store while the next slot is taken
+       claims its write a cycle later, so no claim of the commit cycle takes
+       that slot. The assertion commit_slot_free checks it.
+     - the EC-2 case of an early store checked to completion, and the
+       assertion in every bench run of the ECO revision
+     - pass in eco-signoff-5
+   * - Lower density beside the integer banks
+     - The lower density beside the integer banks was not built.
+     - minor
+     - Not needed. The patch is expected near 150 cells, and the first trial
+       placed 3,460 cells with 162 base cells moved.
+     - placement of the ECO, base cells moved against the 1% limit
+     - eco-7 added 1,431 cells (799 gates) and moved 3 base cells, within
+       the 1% (574)
+   * - R stage driven from the port
+     - The fallback still drove the R stage from the port.
+     - minor
+     - The R-stage gate enable no longer reads the port.
+     - the port timing of EC-4
+     - no clock-gate enable reads the port, and the worst port path is that
+       of EC-4
+   * - Early pick in the commit cycle (changed after the review)
+     - Loads of two threads return in consecutive cycles, each with a
+       dependent store. With the whole group held in the commit cycle, the
+       second store takes four cycles instead of two. Letting an early op
+       fire in the commit cycle brings a hazard of its own, because the
+       commit takes its request credit and outstanding-load entry in that
+       same cycle.
+     - serious
+     - A further early op of another thread may fire in the commit cycle
+       only if the commit leaves it a request credit (a count of at least
+       two) and a load is not picked early beside the commit of a load. The
+       committed thread is excluded. The base pick stays held, so the fix of
+       EC-3 stands.
+     - bench run hazards of the ECO revision, case back to back (Nosing-EXU
+       Specification, section 13.5) and the case of EC-3, in both groups
+     - pass in eco-signoff-5

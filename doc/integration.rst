@@ -2,9 +2,9 @@
 .. integration.rst: placing the execution cluster in the core
 .. ============================================================================
 
-###########################
+############################
 Nosing-EXU Integration Notes
-###########################
+############################
 
 Nosing-EXU is delivered as one hardened block, nosing_exu, in two revisions:
 the base, and the ECO revision that bypasses load data to the base address of
@@ -21,19 +21,19 @@ Interface, which specifies the ports and registers.
 ``make signoff`` writes both. Table 1 lists them. Netlists,
 GDS and SPEF are built and never kept in the repository.
 
-=========================  ===========================  ===========================================================
-View                       File                         Content
-=========================  ===========================  ===========================================================
-Layout                     nosing_exu.gds               merged GDS, the register-file macros as black boxes
-Abstract                   nosing_exu.lef               size, pins and obstructions of the block (section 3)
-Netlist                    nosing_exu.v                 final netlist, without fill cells
-Timing models              nosing_exu_ss.lib, _tt, _ff  one Liberty model a corner, each written in a session of
-                                                        its own with only that corner loaded
-Parasitics                 nosing_exu_ss.spef, _tt, _ff extracted with the platform's one set of RC rules, so the
-                                                        three files are the same
-Constraints                nosing_exu_func.sdc,         one file a mode, which reads on its own (section 6)
+=========================  =============================  ===========================================================
+View                       File                           Content
+=========================  =============================  ===========================================================
+Layout                     nosing_exu.gds                 merged GDS, the register-file macros as black boxes
+Abstract                   nosing_exu.lef                 size, pins and obstructions of the block (section 3)
+Netlist                    nosing_exu.v                   final netlist, without fill cells
+Timing models              nosing_exu_ss.lib, _tt, _ff    one Liberty model a corner, each written in a session of
+                                                          its own with only that corner loaded
+Parasitics                 nosing_exu_ss.spef, _tt, _ff   extracted with the platform's one set of RC rules, so the
+                                                          three files are the same
+Constraints                nosing_exu_func.sdc,           one file a mode, which reads on its own (section 6)
                            nosing_exu_shift.sdc
-=========================  ===========================  ===========================================================
+=========================  =============================  ===========================================================
 
 Each timing model is checked by ``make check-liberty``: its pins and
 directions equal those of the abstract and of the netlist, and every setup,
@@ -148,22 +148,35 @@ Chains    Base                  ECO revision
 ==================
 
 The ECO revision keeps every port, pin, macro, supply shape and clock tree
-buffer of the base. At the ports it changes one thing: lsu<g>_load_valid and
-lsu<g>_load_tag now decide a pick in the cycle in which they arrive, so that a
-dependent address op can be picked in the cycle of its load's transfer. This
-needs the LSU to launch them from a flop at its clock edge. The load data
-itself is still captured into the load-return buffer first and used from
-there, so its timing is that of the base. The ECO revision does not meet the
-530 ps load-return budget on these inputs: its worst path, from
-lsu1_load_tag through the early pick into the issue fan-out, misses setup at
-SS by 171.5 ps (eco-signoff-2). The Nosing-EXU Specification, section 12.5,
-gives the attempts and what a design that closes would need. The ECO
-revision's timing models hold the arcs of its routed layout, misses included.
+buffer of the base. It bypasses load data to the base address of a dependent
+load or store, so load-to-address falls from three cycles to two. The
+dependent op is loaded into the R stage in the cycle of its load's transfer,
+and the pick commits it one cycle later from a register. The ports show this
+as follows (Nosing-EXU Interface, section 5.5):
 
-The ECO revision adds 3,460 cells and 4 flops, so its views differ from the
-base's in the netlist, the parasitics, the timing models and the GDS. The
-abstracts have the same pins and M7 obstructions; their obstructions on the
-lower layers follow each revision's routing.
+* lsu<g>_load_valid and lsu<g>_load_tag reach, in the cycle in which they
+  arrive, the group's commit register, the R stage's valid and, through the
+  tag's thread bits, the R-stage fields and the read address of the second
+  source. They reach no clock-gate enable and none of the pick's candidate, issue or order. This
+  needs the LSU to launch them from a flop at its clock edge.
+* The load data is still captured into the load-return buffer first and used
+  from there, so its timing is that of the base.
+* The request of an early op leaves three cycles after its load's transfer at
+  the earliest.
+* The credit of an early op shows on fe<g>_credit one cycle later than for an
+  op picked by the base rules in the cycle of the transfer.
+* In the commit cycle the group picks no op except a further early op.
+
+The port budgets are those of the base. On the routed ECO revision the worst
+path from lsu<g>_load_valid and lsu<g>_load_tag keeps +26.8 ps at SS in the
+layout tool's timing of eco-7, and sign-off found +23.8 ps for the whole
+revision (eco-signoff-5), on a path inside the pick.
+The ECO revision's timing models hold the arcs of its routed layout.
+
+The ECO revision adds 1,431 cells, 4 of them flops, so its views
+differ from the base's in the netlist, the parasitics, the timing models and
+the GDS. The abstracts have the same pins and M7 obstructions, and their
+obstructions on the lower layers follow each revision's routing.
 
 10 Estimates
 ============

@@ -106,7 +106,8 @@ registers in the cycle in which the input is sampled. lsu<g>_req_ready advances
 the head of the request queue and returns a request credit to the pick.
 lsu<g>_load_tag is compared with the group's outstanding loads and with the
 ops at the buffer heads, and the results are registered in the pick. Both are
-timed against the 530 ps budget.
+timed against the 530 ps budget. In the ECO revision lsu<g>_load_valid and
+lsu<g>_load_tag also load the R stage in their arrival cycle (section 5.5).
 
 2.4 AHB-Lite slave and status
 -----------------------------
@@ -374,20 +375,49 @@ cycles of reaching the head of its buffer. An op that reads the register can be
 picked in the cycle before the write, that is in the cycle after the transfer
 at the earliest.
 
-In the ECO revision (Nosing-EXU Specification, section 12) a load or store of
-the same thread whose base register (rs1) alone waits on the load can be
-picked in the cycle of the transfer itself, and takes its base address from
-the head of the buffer, so its request can leave one cycle sooner. This
-happens only when lsu<g>_load_ready is high in that cycle, the return becomes
-the head of the buffer in the next cycle (the buffer is empty, or its only
-entry leaves), no other op of the group is ready to be picked, and no
-scheduled write of that thread clears a pending integer register. In every
-other case the op is picked as above. The results at the ports are the same in
-both revisions; only the cycle of the dependent's request and completion
-differs. lsu<g>_load_valid and lsu<g>_load_tag therefore reach the pick's
-decision in the cycle in which they arrive, which is the one exception in the
+In the ECO revision (Nosing-EXU Specification, section 12) a load or store
+whose base register (rs1) alone waits on a load of its own thread can be picked
+in the cycle c of that load's transfer, and takes its base address from the
+head of the buffer. It is picked early only when all of the following hold,
+and is otherwise picked as above:
+
+* lsu<g>_load_ready is high in c, and the return becomes the head of the
+  buffer in c+1 (the buffer is empty, or its only entry leaves in c).
+* No other op of the group is ready in c by the rules above, or c is the
+  commit cycle of an earlier early op of the group (below).
+* The op meets every other condition of its pick, a free request credit and,
+  for a load, a free entry among the LOAD_SLOTS included. A store is not
+  picked early while the group's MAU op ends (from the cycle in which the MAU
+  announces its end until its completion is claimed).
+* No scheduled write of its thread clears a pending integer register, so a
+  return with a stray tag wakes nothing.
+
+An early op counts as picked in c for section 4 and Table 8. Its request is on
+lsu<g>_req_valid in c+3 at the earliest and an early store completes in c+3,
+so load-to-address takes two cycles against three in the base. The pick
+commits the op in c+1, the commit cycle, and two things differ at the ports
+from an op picked in c:
+
+* Its buffer entry is freed in c+1, so its credit shows on fe<g>_credit in
+  c+3, one cycle later than section 5.1 gives for a pick in c.
+* The group picks no other op in c+1, except a further early op of another
+  thread for a return in c+1. That op is picked only when the commit leaves it
+  a request credit, and a load is not picked early in the commit cycle of a
+  load.
+* A return taken in c beside an eligible early store, while the completion
+  slot of c+2 is taken, claims its write a cycle later than in the base, so
+  its own completion can come a cycle later.
+
+An op that arrives on fe<g> for the early op's thread in c, and a request of
+the group that the LSU takes in c, are taken as in the base. Every other
+result at the ports is the same in both revisions, and only the cycles of the
+early op and of the later ops of its group differ. lsu<g>_load_valid and
+lsu<g>_load_tag reach, in the cycle in which they arrive, the group's commit
+register, the valid of the R stage and, through the tag's thread bits, the
+early op's fields and the read address of its second source. This is the one exception in the
 ECO revision to the rule of section 1 that no input reaches the pick loop in
-the cycle in which it is sampled.
+the cycle in which it is sampled. The pick's candidate, issue and order never
+see them.
 
 5.6 Thread enables
 ------------------

@@ -283,8 +283,8 @@ load-return buffer head claims the entry of the next cycle. The pick's copy of
 the next head is compared in parts, the kept head or the second entry moved up
 (both registered) and the port's tag, and the port's capture selects among the
 results. A few nets of exu_pick carry the keep attribute, so that synthesis
-leaves the late select last. The ECO adds its early pick as OR terms on the
-outputs of that select (section 12).
+leaves the late select last. The ECO joins its early pick to the last gate of
+that select and commits the pick state one cycle later (section 12).
 
 Each LSU port has a four-entry request queue (REQ_CREDITS), one entry for each
 request stage in flight plus the port register, and the pick holds one request
@@ -389,7 +389,7 @@ clock report on that layout, which takes the arrival at a clock pin as the
 midpoint of its early and late arrival, derates included. The last two come
 from sign-off of the same layout (run signoff-2). The layout signed off after
 the second review (run route-6) has 566 clock buffers, and signoff-3 measured
-its figures of Table 33 (section 13.3).
+its figures of Table 35 (section 13.3).
 
 =========================================  ==============  ==============  ==============  ============
 Figure (ps)                                core_clk SS     core_clk FF     hclk SS         hclk FF
@@ -481,7 +481,7 @@ The design has full scan in 12 chains (SCAN_CHAINS in exu_pkg), each on one
 clock. Scan flops (SDFH, which have QN only) are swapped in after the floorplan
 and stitched by location after global placement. No chain ends on the first
 stage of a synchronizer (table 14). Table 15 gives the chains of the base
-(run route-7), 10,354 scan flops in all, and of the ECO revision, whose four
+(run route-10), 10,354 scan flops in all, and of the ECO revision, whose four
 new flops each enter the chain of their nearest flop of the same clock.
 
 =========  ========  =================  =================  ======================
@@ -840,7 +840,7 @@ including uncertainty, setup and OCV, and the slack of each at placement.
 =======================================================================================  ========  ======  ========
 Path                                                                                     Estimate  Margin  Placed
 =======================================================================================  ========  ======  ========
-ECO wake-up from load valid and tag at 530 ps, 120 ps of wire, tag compare, last select  950       226     -212.6
+ECO R fields from load tag at 530 ps, thread decode, last select and fan-out             900       190     12.5
 lsu<g>_load_tag at 530 ps, compared into the pick's load registers                                         +48.5
 ALU bypass loop, operand register through adder and bypass mux                           850       326     +76.3
 Macro read, 218 ps plus 10%, channel wire and bank-select mux                            500       676     +627.6
@@ -853,9 +853,8 @@ fe<g>_op at 470 ps through the scoreboard lookup into the head pending registers
 The load-tag compares (section 4) set the worst path of the placed block, from
 lsu0_load_tag to cam_hit_q of group 0. The estimate for the fe input was made
 for a path into a buffer entry, and the scoreboard lookup of an arriving op
-now sets it. The ECO's wake-up path was estimated to the macro address only;
-its early pick also drives the issue fan-out, and the ECO misses timing there
-(section 12.5).
+now sets it. The ECO's port paths are timed on its routed layout, and Table
+31 of section 12.5 gives them.
 
 A pass of the array sums MUL_COLUMNS partial-product rows. A full tree of 3:2
 counters takes them to two rows in 6 levels at 18 and 19 columns, 7 at 20 to
@@ -923,7 +922,7 @@ hold passes with +20.3 ps at SS and +4.2 ps at FF (run signoff-2), both on
 paths from an fe port into a buffer entry. The margin at FF is thin, and it was
 +5.2 ps on the layout of run route-6 (signoff-3).
 
-===================
+=======
 12 ECO
 =======
 
@@ -932,51 +931,144 @@ paths from an fe port into a buffer entry. The margin at FF is thin, and it was
 
 The ECO marks a load's dependent address op ready one cycle sooner and bypasses
 the load data into its base-address operand, so load-to-address falls from
-three cycles to two. The dependent op is then picked in the cycle in which the
-load is on the port. Macros, pins, power grid and clock tree are frozen, at
+three cycles to two. The dependent op enters the R stage at the end of the
+cycle in which its load is on the port, and the pick commits it one cycle
+later from a register. Macros, pins, power grid and clock tree are frozen, at
 most 1% of the base's placed cells may move, and new flops join existing clock
 leaves and scan chains. The RTL, model and testbench changes are one patch,
 eco/nosing_exu_eco.patch, which make applies to a copy of the sources, so the
 base still rebuilds from its own files.
 
-In the R cycle of the early dependent, the port can already carry the next
-return, and an older load can still hold the head of the load-return buffer.
-The ECO therefore wakes a dependent in the cycle of the transfer only when
-lsu<g>_load_ready is high in that cycle, so that the return is captured, and
-the return will be the head of the buffer in the next cycle, because the
+In the R cycle of the early op, the port can already carry the next return,
+and an older load can still hold the head of the load-return buffer. An op is
+therefore picked early only when the return is captured in the cycle of the
+transfer and will be the head of the buffer in the next cycle, because the
 buffer is empty or its only entry leaves. The bypass takes the base address
-from the buffer head in R and never from the port. In every other case the
-base wake-up stands and the dependent is picked one cycle later, as in the
-base. The runs that show these rules are listed in section 13.5.
+from the buffer head in R and never from the port. A thread with a scheduled
+write that clears a pending integer register is never picked early, so a
+return with a stray tag wakes nothing. In every other case the base wake-up
+stands and the op is picked one cycle later, as in the base. The runs that
+show these rules are listed in section 13.5.
+
+The first ECO revision joined its early wake-up to the pick's candidate and
+issue as OR terms. The port's 530 ps arrival then ran through every reader of
+the issue (thread-buffer pops and their clock-gate enables, the scoreboard,
+the outstanding-load entries, the request credits, the completion slots, the
+R-stage enable and the pick order), and the revision missed setup at SS
+(section 12.5). In this revision the port reaches only the group's commit
+register and the R stage, and the base's own logic commits the pick state in
+the next cycle.
 
 12.2 Logic
 ----------
 
-Table 28 gives the ECO's logic in each group. An early pick only fills a
-cycle in which neither outcome of the base pick has a candidate, so that no
-op is displaced, the cross-group decision is unchanged and the early terms
-join the pick's outputs as OR terms.
+Table 28 gives the ECO's logic in each group. Cycle c is the cycle in which a
+load return is on the port of group g and is taken.
 
 =====================  ============================================================================
 Item                   Function
 =====================  ============================================================================
-early_allow_q          registered from the LSU port: next cycle the port is ready and the buffer
-                       holds at most one entry
-early wake-up          a load or store at a thread's head whose base register (rs1) alone is
-                       pending, whose other conditions of section 4 hold, and whose register
-                       number, thread and integer type equal lsu<g>_load_tag while
-                       lsu<g>_load_valid is high, the buffer head is empty or leaving, the base
-                       select is off and the base outcome is empty
-veto                   a thread with a scheduled write that clears a pending integer register
-                       (multiply, scratchpad read or a load that claimed its slot) is not woken,
-                       so a return with a stray tag wakes nothing
-pick outputs           the candidate, issue, B-side read address and enable and the B select
-                       take the early terms as OR terms
-r_head_q (ipipe)       registered with the other R-stage selects: operand A takes the
-                       load-return buffer head instead of the macro and write-port side
+early_allow_q          new flop, set for cycle c when lsu<g>_load_ready is high in c and the
+                       load-return buffer holds at most one entry, as the LSU port knows a cycle
+                       ahead
+eligibility            in c, a thread whose head is a load or store with its base register (rs1)
+                       alone pending, no vetoed write and the other conditions of section 4
+                       (request credit and outstanding-load entry included), while
+                       early_allow_q is set, the buffer head is empty or leaves in c and the base
+                       pick of the group is empty or held for a commit. It reads registers and
+                       the accepts of the other ports only
+veto                   a scheduled integer write of the thread that clears a pending register
+                       (multiply, scratchpad read or a load that claimed its slot), so a pending
+                       base register always names an outstanding load
+early_open             the R-stage clock gate opens when any thread is eligible, so the port
+                       reaches no gate enable
+early_fire             lsu<g>_load_valid is high and lsu<g>_load_tag equals {integer, thread, rs1}
+                       of an eligible head. It drives only early_commit_q and r_valid_q
+R fields and B read    the tag's thread bits select the thread's R-stage fields (pick_thread) and
+                       its B-side read address, enable and select (raddr_b, ren_b, src2_select)
+                       in parallel with the compare. The early terms join the base's selects in
+                       their last gate
+early_commit_q         new flop, set in c+1 after a fire. The thread named by the tag of the
+                       pick's head copy (lh_tag_q) drives pick_cand and pick_issue, so the base's
+                       own logic commits the op. The group's base pick is held for the cycle
+store slot             an early store claims its completion slot at LAT_ALU - 1 in c+1, which the
+                       load and MAU claims of that cycle leave free
+early_a (ipipe)        operand A of the op in R takes the load-return buffer head while
+                       early_commit_q is set
 =====================  ============================================================================
 
-The four new flops are early_allow_q and r_head_q of each group.
+Table 29 gives what each cycle does in a group.
+
+=====  ===============================  ==============================================================
+Cycle  Inputs                           Action
+=====  ===============================  ==============================================================
+c      registers, fe and request        eligibility of each thread, and early_open
+       accepts
+c      lsu<g>_load_valid,               fire into early_commit_q and r_valid_q. The tag's thread bits
+       lsu<g>_load_tag                  select the R fields, raddr_b, ren_b and src2_select
+c+1    early_commit_q, lh_tag_q         pick_cand and pick_issue name the early op's thread. The base
+                                        logic pops its buffer entry, sets the scoreboard, allocates
+                                        the outstanding-load entry, takes the request credit, claims a
+                                        store's completion slot and updates the pick order
+c+1    early_commit_q                   the base pick is held (issue_valid low, no shared unit wanted,
+                                        the base's R-side selects masked), and the R stage does not
+                                        capture the committed op again. Operand A in R is the
+                                        load-return buffer head
+c+2                                     the early op is in E and forms its address
+c+3                                     the request is on lsu<g>_req_valid, LAT_ALU cycles after c,
+                                        and an early store completes
+=====  ===============================  ==============================================================
+
+No path from the load-return port may reach the pick's candidate, issue or
+cross-group nets, not even one that the logic masks, because timing analysis
+counts it. Eligibility and the R-stage gate are therefore computed from
+registers, and the port's valid and tag reach only the commit register,
+r_valid_q and the selects of the R fields and the B-side read. The base pick and
+its order are unchanged whenever no early op fires. An early op fills only a
+cycle that the base pick left empty or a commit holds, and holding the group in the commit cycle
+costs a pick only after such a cycle, so the throughput of Table 7 is
+unchanged.
+
+A further early op of the group may fire in the commit cycle, when a return in
+c+1 names the base register of another thread's head. The commit takes its
+resources in that same cycle, so the new op is eligible only when the commit
+leaves it a request credit (a count of at least two), and a load is not picked
+early beside the commit of a load, whose outstanding-load entry is taken only
+then. The committed thread itself is excluded. The closure structure as reviewed held the whole group in the commit
+cycle (Nosing-EXU Design Review, Table 3). The RTL departs from it because two
+loads of different threads returning in consecutive cycles, each with a
+dependent store, would otherwise give the second store four cycles instead of
+two. The base pick stays held in the commit cycle, so no memory op of the base
+commits beside the early one.
+
+The four new flops are early_allow_q and early_commit_q of each group.
+Load-to-address is two cycles, and every figure of Table 7 is unchanged. Four
+assertions in exu_pick hold the ECO's rules:
+
+* early_takes_head checks that a fire comes only with a captured return, in
+  a cycle in which the base pick is empty or held for a commit.
+* early_base_from_head checks that, when the port's tag names an eligible
+  head, the next buffer head is valid and its tag is the integer register rs1
+  of that head's thread.
+* early_commit_head checks that in the commit cycle the pick's head copy holds
+  an integer load, and the committed thread's buffer head is valid and is a
+  load or store.
+* commit_slot_free checks that the completion slot that a committed store
+  claims is free.
+
+At SS a path from the load-return port must arrive at its capture pin by about
+1,090 ps, which is the 1,176 ps period less 35 ps of setup uncertainty, the 5%
+OCV and the flop's setup. The port's signals arrive at 530 ps, so about 560 ps
+are left inside the block for the wire, the tag compare, the reduction and the
+select. The load-return pins lie near the south centre and the pick of each
+group up to about 100 um away, about 80 ps of buffered wire. The fire takes
+about 165 ps of compare and 55 ps of reduction and reaches the commit register
+and r_valid_q near 830 ps (estimate). The R fields and the B-side read take the
+tag's thread bits through a decode, the last gate of the select and a fan-out
+of about 150 loads, and arrive near 900 ps (estimate). The B-side pins of the
+macros add their setup with the 10% derate. Joining the last gate costs the
+base's own paths through it about 10 ps (estimate). Section 12.5 gives the
+slacks of the routed ECO revision.
 
 12.3 Script
 -----------
@@ -991,7 +1083,7 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
   solver proves each pair before the base net is used. Every register, macro
   and port input whose cone differs in structure is proved unchanged or
   marked changed the same way. The points of eco/points.txt are changed by
-  declaration, since the early wake-up needs so many inputs at once that no
+  declaration, since an early pick needs so many inputs at once that no
   random vector shows it. The logic of every changed input and point is then
   copied gate by gate from the ECO netlist, back to the base nets so proved.
 * ``flow/eco.tcl`` reads the routed base database, moves the readers of each
@@ -1016,21 +1108,41 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
 An ECO on a routed database can only change logic between nets that it can
 find. Synthesis maps a changed RTL anew throughout, so the base keeps the ECO
 points by name: the outputs of the pick's last select (pick_thread,
-issue_valid, raddr_b, ren_b, src1_select, src2_select) and the macro side of
-operand A (early_a). The floorplan keeps their drivers, which layout repair
-had removed in a first trial. Table 29 gives each provision and what the trial
-on the routed base decided (run record ECO trial, ECO provisions and the base
-signed off again).
+issue_valid, raddr_b, ren_b, src1_select, src2_select), the pick's own
+candidate and issue (pick_cand, pick_issue), the completion slots that the
+issue claims (issue_slot) and the macro side of operand A (early_a). The floorplan keeps their drivers, which layout repair had removed
+in a first trial.
+
+The pick's candidate and issue exist twice in the base. The R stage reads
+pick_thread and issue_valid, and the pick's own logic reads pick_cand and
+pick_issue for the buffer pops, the scoreboard, the outstanding-load entries,
+the request credits, the completion slots and the pick order. Synthesis keeps
+the borders of exu_pick and both outcomes of the candidate (cand_sleep,
+cand_wakeup) as nets, so the two pairs differ only in their last select and
+the ECO can change one side alone. The function of the base is unchanged.
+
+Table 30 gives each provision and what decided it, from the trial on the
+routed base (run record ECO trial, ECO provisions and the base signed off
+again) and from the first ECO revision (run record The ECO revision).
 
 ===========================================  ==========  ===================================================
-Provision                                    In flow     Reason, from the trial
+Provision                                    In flow     Reason
 ===========================================  ==========  ===================================================
 ECO points kept by name in synthesis         yes         two syntheses of a one-line change differed in
                                                          23,725 gates and 7,930 register inputs
 drivers of the ECO points kept in layout     yes         repair removed the drivers of two points
-lower density beside the integer banks       no          3,460 new cells legalized with the base locked,
-                                                         15.4 um at most, 162 base cells moved
-spare gates                                  no          the patch holds 2,851 gates of 33 kinds
+pick_cand and pick_issue as points, the      yes         without them the pick's own readers re-derived the
+pick's borders kept, cand_sleep and                      candidate from its sources, and a change to the
+cand_wakeup kept                                         candidate rebuilt 1,402 register and clock-gate
+                                                         inputs in the first ECO revision
+issue_slot as a point                        yes         the commit masks the issue's slots and adds one
+                                                         nearer, and the schedule's readers of the slots
+                                                         then keep their logic (run record ECO with a
+                                                         deferred commit, Table 2)
+lower density beside the integer banks       no          the deferred commit placed 1,431 new cells with
+                                                         the base locked and moved 3 base cells (eco-7)
+spare gates                                  no          the first revision's patch held 2,851 gates of
+                                                         33 kinds
 room on the clock leaves for four flops      no          the four flops joined leaves of 6 to 10 sinks
 local re-stitching of the scan chains        no          the script stitches each new flop by query
 ===========================================  ==========  ===================================================
@@ -1038,18 +1150,62 @@ local re-stitching of the scan chains        no          the script stitches eac
 12.5 Result
 -----------
 
-The patch is far larger than the 150 cells planned. Synthesis builds the logic
-that reads the pick's issue and candidate anew from their sources rather than
-from the kept nets, so 1,402 register and clock-gate inputs of the pick state,
-the thread buffers and the R stage take new logic, and the patch holds 2,851
-gates, 3,460 cells with the repair buffers. It moves 162 base cells, within
-the 1% (574) of the specification.
+The patch of the deferred commit holds 799 gates and four flops, 1,431 cells
+with the repair buffers of the new logic (run eco-7 on the base of route-10).
+The plan's estimate of about 150 cells counted the tag compare and the bypass
+alone. The early select of operand A takes 128 gates, the eligibility of the
+eight threads with the veto and the early terms of the R fields and the B-side
+read take most of the rest, and the completion schedule gains the path of a
+store's slot one nearer, which the base never writes (run record ECO with a
+deferred commit). The ECO moved 3 base cells, within the 1% (574) of the
+specification, resized 11 base cells on failing paths through the patch, and
+routed 2,802 nets again.
 
-The ECO does not meet timing. Its new paths run from lsu<g>_load_valid and
-lsu<g>_load_tag (530 ps budget) through the tag compare and the early select
-into the issue fan-out, which the base built for a select taken from a
+Table 31 gives the worst setup path at SS of each group on the routed layouts,
+with extracted parasitics, as ``make eco-paths`` reports them. These are the
+layout tool's figures; sign-off's are in section 13.3.
+
+==========================================  ====================  ====================
+Worst path                                  Base (route-10)       ECO (eco-7)
+==========================================  ====================  ====================
+from lsu0_load_valid                        +77.3 ps              +51.9 ps
+from lsu0_load_tag                          +74.8 ps              +41.7 ps
+from lsu1_load_valid                        +88.0 ps              +74.5 ps
+from lsu1_load_tag                          +77.4 ps              +26.8 ps
+through pick_cand, group 0                  +124.8 ps             +14.6 ps
+through pick_issue, group 0                 +100.6 ps             +14.7 ps
+through pick_cand, group 1                  +130.6 ps             +32.6 ps
+through pick_issue, group 1                 +102.0 ps             +23.5 ps
+through pick_thread (R fields)              +179.5 ps             +41.4 ps
+whole design                                +42.1 ps              +14.6 ps
+==========================================  ====================  ====================
+
+The port paths keep 27 ps or more, not the 150 ps of the estimate of section
+12.2. The pick's own paths lose about 100 ps: the commit joins the candidate
+and the issue ahead of their whole fan-out, and repair sized the new drivers
+only as far as the new paths needed.
+
+Sign-off of eco-7 (eco-signoff-5) gave SIGNOFF PASS: setup +23.8 ps at SS on
+a path inside the pick (load_wants_q of group 1 to the completion schedule of
+group 0), hold +6.3 ps at FF, the frozen ports, pins, pin order, outline,
+clock tree and M8 to M9 unchanged, 3 cells moved and load-to-address 2. The
+ECO's proofs pass: its synthesis equals the patched RTL, and its final
+netlist equals its synthesis register by register.
+
+The first ECO revision, with its early wake-up as OR terms on the pick's
+outputs, gave the following figures. Its patch was far larger than the 150
+cells planned. Synthesis built the logic that reads the pick's issue and
+candidate anew from their sources rather than from the kept nets, so 1,402
+register and clock-gate inputs of the pick state, the thread buffers and the R
+stage took new logic, and the patch held 2,851 gates, 3,460 cells with the
+repair buffers. It moved 162 base cells, within the 1% (574) of the
+specification.
+
+That revision did not meet timing. Its new paths ran from lsu<g>_load_valid
+and lsu<g>_load_tag (530 ps budget) through the tag compare and the early
+select into the issue fan-out, which the base built for a select taken from a
 register, and on to the thread buffers' pop gates and the R-stage and pick
-registers. Table 30 gives the three attempts (run record The ECO revision).
+registers. Table 32 gives its three attempts (run record The ECO revision).
 
 ==========================================================  ===============  ===========
 Attempt                                                     Setup at SS      Cells moved
@@ -1063,13 +1219,8 @@ The figures are the layout tool's on placed, estimated wires. On the routed
 layout of eco-3, which is eco-2 with the names of section 12.3 escaped,
 sign-off measured -171.5 ps (eco-signoff-2). Letting repair add buffers to
 base nets as well reached -66.7 ps on an earlier patch, but moved 998 base
-cells, more than the 1% allows.
-
-Closing it needs a different ECO: the R-stage fields selected by the tag's
-thread bits alone, and the pick state of the early op committed a cycle
-later from a register, with the group's pick held for that cycle. That
-changes the pick state logic throughout and is not the ECO of this revision.
-The miss is open (section 13.4).
+cells, more than the 1% allows. The deferred commit of section 12.2 replaces
+that structure.
 
 =============================
 13 Verification and sign-off
@@ -1080,7 +1231,7 @@ The miss is open (section 13.4).
 
 The reference model and the self-checking testbench are written from this
 document and the Nosing-EXU Interface. The testbench checks every port against
-the model. Table 31 lists its runs, each selected by name.
+the model. Table 33 lists its runs, each selected by name.
 
 ============  ==============================================================================
 Run           Covers
@@ -1105,7 +1256,7 @@ hazards       write after write, results picked in their write cycle, late secon
               and store data, loads to registers that differ in one bit of their number,
               and loads of one thread returning newest first, each completion carrying its
               own front-end tag, in both groups and for FP loads; in the ECO revision
-              also the cases of Table 34
+              also the cases of Table 36
 branches      one thread a group, with ops arriving around every redirect
 slot_hold     three threads of a group sending independent FP adds at full rate while
               the fourth sends an integer op and two loads, each of which must complete
@@ -1135,7 +1286,7 @@ columns the mau run catches it. The control mutant lets a thread's owed
 credits take the pick's path in a cycle in which the same thread is
 discarded, which never happens, because a thread is held from its branch's
 pick through its redirect cycle (Nosing-EXU Interface, section 5.2). In the
-runs of Table 31 there are 53,112 pick cycles and 770 discard cycles, and
+runs of Table 33 there are 53,112 pick cycles and 770 discard cycles, and
 never both for one thread. The testbench does not exercise an error clear and a new event in one hclk
 cycle, a SNAP_CTRL write while a snapshot is busy, or a counter wrap. The unit
 testbench of the register block covers the first two. The Nosing-EXU Design
@@ -1150,7 +1301,7 @@ four-state simulator from an unknown start, in traffic and with every data
 input unknown while its valid is low. They also hold the placement to the
 floorplan and scan targets and look for signal wiring on the reserved M7
 tracks of the routed layout. Each script refuses a copy of its input with a
-fault put in. Table 32 gives the results on the signed-off layout.
+fault put in. Table 34 gives the results on the signed-off layout.
 
 ==========================  ==========================================  ================================================
 Check                       Run on                                      Result
@@ -1159,18 +1310,18 @@ Testbench, 12 runs          RTL, flops starting at zero, and four runs  pass
                             (reset_core, slot_hold, hazards, errors)
                             from all ones and from random values
 Testbench, four-state       RTL, the 12 runs                            pass
-Scan shift                  final netlist of run route-7, 11 core_clk   pass, 256 bits through every chain, and a copy
+Scan shift                  final netlist of run route-10, 11 core_clk  pass, 256 bits through every chain, and a copy
                             chains of 910 or 911 flops and one hclk     with the scan inputs of two flops exchanged is
                             chain of 342                                refused
 Four-state reset            RTL, core reset first and AHB reset first   pass, control outputs known from edge 2 of a
                                                                         core reset and the first hclk edge of hresetn,
                                                                         and copies with a reset removed are refused
-Floorplan and scan targets  placement of run place-11                   pass, 54.08% utilization, SLVT 5.92% of 52,735
+Floorplan and scan targets  placement of run route-10                   pass, 54.25% utilization, SLVT 4.93% of 53,222
                                                                         cells, macros, halos, pins inside the die,
                                                                         layers and chains as planned
-Reserved M7 tracks          routed layout of run route-7                pass, none of 18,530 signal M7 segments and
+Reserved M7 tracks          routed layout of run route-10               pass, none of 19,652 signal M7 segments and
                                                                         landings on the 909 reserved tracks
-LEF abstract                abstract of run route-7                     pass, 909 of 909 reserved tracks free, 1,817 of
+LEF abstract                abstract of run route-10                    pass, 909 of 909 reserved tracks free, 1,817 of
                                                                         1,817 owned tracks obstructed, no pin on the
                                                                         east edge, every pin shape inside the die, and
                                                                         a bad abstract is refused
@@ -1198,9 +1349,14 @@ frozen outline (run route-6) and signed off again in signoff-3, and with the
 final testbench in signoff-4. The ECO points of section 12.4 and the pin fix
 of section 10.6 then changed synthesis and layout, and the base was laid out
 again from a clean build folder (run route-7) and signed off in signoff-5.
-Every one of these runs from signoff-2 on gave SIGNOFF PASS with no pending
-item. The run table and the run records under runs/ hold the figures and
-verdict lines of these runs. Table 33 gives the results of signoff-5.
+The points of the pick's own candidate and issue (section 12.4) then
+changed synthesis again (route-8, signoff-6, and route-9 with issue_slot).
+signoff-7 failed the crossings of route-9, where a scan chain ended on a
+synchronizer's first stage; the scan stitch had missed the stage's escaped
+name. The base with that fix (route-10) was signed off in signoff-8. Every
+other run from signoff-2 on gave SIGNOFF PASS with no pending item. The run
+table and the run records under runs/ hold the figures and verdict lines of
+these runs. Table 35 gives the results of signoff-8.
 
 =====================  =================================================================  =================
 Check                  Result                                                             Limit
@@ -1211,27 +1367,26 @@ Gate-level simulation  12 runs pass on the synthesized and on the final netlist,
 Equivalence            final netlist proved equal to the synthesized netlist and to the
                        RTL, for 10,354 registers, 475 outputs and 2,592 macro inputs
 Coverage               lines 98.97%, branches 98.23%                                      at least 90%
-Mutants                29 of 30 caught, control mutants 19 of 20                          85%, 70%
+Mutants                29 of 30 caught, control mutants 20 of 20                          85%, 70%
 Clock crossings        282 crossing bits, every one listed with its scheme
-Setup, func, SS        +48.6 ps                                                           0 ps
-Setup, shift, SS       +883.3 ps                                                          0 ps
-Hold, func, SS         +25.0 ps                                                           0 ps
-Hold, func, FF         +6.7 ps                                                            0 ps
-Clock skew             24.3 ps
-Port-register skew     10.6 ps                                                            58.8 ps
-Clock slew             27.2 ps                                                            60 ps
-Cells                  47,139 synthesized, 57,444 placed, 55.9% utilization
+Setup, func, SS        +42.7 ps                                                           0 ps
+Setup, shift, SS       +966.2 ps                                                          0 ps
+Hold, func, SS         +26.4 ps                                                           0 ps
+Hold, func, FF         +6.3 ps                                                            0 ps
+Port-register skew     10.9 ps                                                            58.8 ps
+Clock slew             32.5 ps                                                            60 ps
+Cells                  48,389 synthesized, 57,349 placed, 55.9% utilization
 Routing                no violation, open or short, none above M7
 DRC                    no marker beyond the rules that stock blocks break too
 LVS                    no open or short
-Power at TT            136.0 mW on the workload run (estimate, section 10.8)
+Power at TT            135.7 mW on the workload run (estimate, section 10.8)
 Static IR drop         2.76% (19.3 mV) (estimate, section 10.8)                           3%
 =====================  =================================================================  =================
 
-On its own layout signoff-1 gave +27.4 ps of setup slack at SS, +5.5 ps of
-hold slack at FF and 22.4 ps of clock skew, signoff-2 on the layout of run
-route-4 gave +45.4 ps, +4.2 ps and 17.6 ps, and signoff-4 on route-6 gave
-+39.8 ps, +5.2 ps and 27.0 ps.
+On its own layout signoff-1 gave +27.4 ps of setup slack at SS and +5.5 ps of
+hold slack at FF, signoff-2 on the layout of run route-4 gave +45.4 ps and
++4.2 ps, signoff-4 on route-6 gave +39.8 ps and +5.2 ps, signoff-5 on route-7
+gave +48.6 ps and +6.7 ps, and signoff-6 on route-8 gave +32.7 ps and +5.9 ps.
 
 Some things are left out or estimated, by the sign-off run's own notes. Paths
 through the macros rest on their typical-only view with a 10% derate, and power
@@ -1241,33 +1396,35 @@ gate-level simulation runs without them too. The DRC deck ran on 51 of the
 die's 252 windows. ASAP7 has no LVS deck, so LVS traced the metal and vias of
 the GDS to the cells' pins and extracted no device. DRC and LVS took the macros
 as black boxes. Equivalence was proved with scan_en at 0 and leaves the scan
-outputs out, which the scan shift simulation covers. The hold margin of +6.7 ps
+outputs out, which the scan shift simulation covers. The hold margin of +6.3 ps
 at FF is thin.
 
 13.4 Open items
 ---------------
 
-The base revision is signed off. The ECO revision is built, proved equal to
-its patched RTL and checked by the project's own scripts, but it is not signed
-off. The following work is open:
+Both revisions are signed off: the base of route-10 in signoff-8 and the ECO
+revision of eco-7 in eco-signoff-5, each with SIGNOFF PASS and no pending
+item, and the project's own checks pass on both layouts. The following is
+weak or differs from the plan:
 
-* The ECO misses setup at SS by 171.5 ps on the path from lsu<g>_load_tag
-  through the early select into the issue fan-out (section 12.5), after three
-  attempts. signoff/pending lists it with that figure.
-* The ECO adds 2,851 gates where 150 cells were planned, because synthesis
-  builds the readers of the pick's issue and candidate anew (section 12.5).
-* Release 1.0 holds the base as signed off and released, and the ECO
-  revision with these items open. The release run of the ECO configuration
-  fails on the setup miss, since a release allows no open item (run record
-  Release 1.0).
+* The ECO's patch holds 799 gates where about 150 cells were planned
+  (section 12.5).
+* The ECO costs the base's own pick paths about 100 ps at SS, against about
+  10 ps in the plan, and the ECO revision keeps +23.8 ps of setup slack at
+  SS against the base's +42.7 ps.
+* An early op may fire in the commit cycle of another (section 12.2), which
+  the reviewed structure did not allow.
+* Hold at FF keeps +6.3 ps in both revisions.
+* Mutant 19 of eco-signoff-5, which drops the write-port bypass of an early
+  store's data, survived the ECO's testbench (section 13.5).
 
 13.5 ECO testbench
 ------------------
 
-The ECO's testbench is part of its patch and adds the cases of Table 34 to
-the hazards run of Table 31, in both groups, so the bench keeps 12 runs. The
+The ECO's testbench is part of its patch and adds the cases of Table 36 to
+the hazards run of Table 33, in both groups, so the bench keeps 12 runs. The
 workload run's bound on load-to-address is 2 in the ECO revision and 3 in the
-base, and every other run of Table 31 passes unchanged on the ECO RTL. Each
+base, and every other run of Table 33 passes unchanged on the ECO RTL. Each
 case checks the address of every dependent against its own load's data and
 the cycle of its request. The ECO's sign-off repeats every check of section
 13.3 on its own layout, and the abstract of the ECO revision passes the same
@@ -1290,11 +1447,30 @@ stray return          a return whose tag names a register that a multiply of the
                       still holds, and no load, wakes nothing: the waiting store's address is
                       formed from the product, and ERR_LOAD_TAG<g> is raised; in every thread,
                       with the stray 2, 3 and 4 cycles after the multiply
+arrival in the fire   the early op is its thread's only buffered op and the front end delivers
+cycle                 the thread's next op in the cycle of the transfer; the next op runs with
+                      its right result, completes no earlier than it could after the commit,
+                      and no op or credit is lost (Nosing-EXU Design Review, EC-1)
+request accepted in   the LSU accepts a request of another thread of the group in the cycle of
+the fire cycle        the transfer; afterwards the group still sends four requests back to back
+                      and a fifth only after a credit returns (EC-1)
+early store to        the early store completes in the cycle of its request with the right
+completion            address and data, and a later store of its thread follows it (EC-2)
+reader of an early    an op of the thread that reads the early load's destination, arriving
+load                  before the transfer, in it, in the commit cycle or after, stores the
+                      early load's data and not the older value (EC-2)
+last credit and       an early load takes the group's last request credit and outstanding-load
+entry                 entry while another thread has a ready load; both loads complete with
+                      their own data, no return is dropped, and the other load is requested
+                      only after a credit returns (EC-3)
 ====================  ==========================================================================
 
-All five cases pass on the ECO RTL and on the base RTL with the base's
-bound. Each of their checks was seen to fail once, on a copy of the bench
-that expects the other revision's timing or a wrong address, or on a copy of
-the ECO RTL with a fault put in. The stray return was added when the
-sign-off's mutation run left the veto's test of an integer write alive, and
-that mutant now fails the hazards run.
+The first five cases pass on the ECO RTL and on the base RTL with the base's
+bound, and the last five run in the ECO revision only. Each of their checks
+was seen to fail once, on a copy of the bench that expects the other
+revision's timing or a wrong address or value, or on a copy of the ECO RTL
+with a fault put in (a lost front-end arrival, a lost credit, no scoreboard
+bit for an early load, only the thread held in the commit cycle, the early
+pick turned off). The stray return was added when the sign-off's mutation
+run left the veto's test of an integer write alive, and that mutant now fails
+the hazards run.
