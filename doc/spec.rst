@@ -1078,21 +1078,28 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
 * The patched copy is synthesized by the base's synthesis script.
 * ``scripts/eco_patch.py`` compares the routed base netlist with the ECO
   netlist. Registers, macros, ports and the ECO points (below) keep their
-  names. Both netlists are simulated on 65,536 random vectors to propose, for
+  names, and registers whose cell name differs only in the ending that
+  synthesis chose are paired by name. Both netlists are simulated on 65,536
+  random vectors, the base with the ECO's values on its kept nets, so that it
+  is judged as it will be with the patch in place. The values propose, for
   each net of the ECO netlist, a base net of the same function, and a SAT
-  solver proves each pair before the base net is used. Every register, macro
-  and port input whose cone differs in structure is proved unchanged or
-  marked changed the same way. The points of eco/points.txt are changed by
-  declaration, since an early pick needs so many inputs at once that no
-  random vector shows it. The logic of every changed input and point is then
-  copied gate by gate from the ECO netlist, back to the base nets so proved.
+  solver proves each pair before the base net is used. A net that random
+  values seldom set is proposed a few base nets, the base's own logic of the
+  input or point being rebuilt first. Every register, macro and port input
+  whose cone differs in structure is proved unchanged or marked changed the
+  same way. The points of eco/points.txt are changed by declaration, since an
+  early pick needs so many inputs at once that no random vector shows it. The
+  logic of every changed input and point is then copied gate by gate from the
+  ECO netlist, back to the base nets so proved, and the patched netlist is
+  checked for loops.
 * ``flow/eco.tcl`` reads the routed base database, moves the readers of each
   changed point to its new net, adds the gates and the new flops (as scan
   flops), places them by their nets and legalizes them with every other base
-  cell locked, repairs the new logic, then sizes base cells without adding or
-  removing buffers, and routes the touched nets incrementally. A new flop
-  joins the clock leaf of the nearest flop clocked by the same port or clock
-  gate and enters the scan chain just before that flop. Every cell and net
+  cell locked, repairs the new logic, then sizes base cells on failing paths
+  through the patch without adding or removing buffers, and routes the
+  touched nets incrementally. A new flop joins the clock leaf of the nearest
+  flop clocked by the same port or clock gate and enters the scan chain just
+  before that flop, a flop that no other new flop precedes. Every cell and net
   that the ECO adds is named eco. and the name from the ECO netlist, with its
   brackets escaped as the database keeps the netlist's own names; the new net
   of a changed point takes the point's name, and the base net behind it
