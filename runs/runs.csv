@@ -57,3 +57,4 @@ eco-6 deferred commit on route-10,placement (stopped),,,-459.7,,,,,22844,eco_def
 eco-7 deferred commit on route-10,detailed route,58780,56.46,14.6,0.0,6.9,16 after incremental global route,0,22844,eco_deferred_commit.rst
 signoff-8 whole sign-off of route-10,sign-off,57349,55.90,42.7,0.0,6.3,0,0,22844,eco_deferred_commit.rst
 eco-signoff-5 whole sign-off of eco-7,sign-off,58780,56.46,23.8,0.0,6.3,0,0,22844,eco_deferred_commit.rst
+make-signoff-2 make signoff RELEASE=1 from a clean checkout of 2cf2dc7,sign-off of both revisions (release),58780,56.46,23.8,0.0,6.3,0,0,22844,release_1_1.rst

@@ -18,78 +18,75 @@ store. The specification is `doc/spec.rst`, the ports and registers are in
 
 The table gives each target of the specification against the measured
 figures of both revisions. Base figures come from the whole sign-off run
-signoff-5 on the layout of route-7 (commit e04a654), and ECO figures from the
-whole sign-off run eco-signoff-2 on the layout of eco-3 (commit c4a1eff),
-unless another run is named. Run names are those of `runs/runs.csv`.
+signoff-8 on the layout of route-10, and ECO figures from the whole sign-off
+run eco-signoff-5 on the layout of eco-7, unless another run is named. Run
+names are those of `runs/runs.csv`.
 
 | Target | Limit | Base | ECO revision |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, slack >= 0 | +48.6 ps (func), +883.3 ps (shift) | -171.5 ps (func, open), +881.4 ps (shift) |
-| Hold at FF and SS | slack >= 0 | +6.7 ps at FF, +25.0 ps at SS | +6.9 ps at FF, +24.5 ps at SS |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, slack >= 0 | +42.7 ps (func), +966.2 ps (shift) | +23.8 ps (func), +966.2 ps (shift) |
+| Hold at FF and SS | slack >= 0 | +6.3 ps at FF, +26.4 ps at SS | +6.3 ps at FF, +26.3 ps at SS |
 | Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes |
-| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), 52.4% at the floorplan, die 23,507 um2 | the base's, frozen |
+| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen |
 | Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen |
-| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-3) |
-| SLVT share | at most 32% of cells | 3.4% of 57,444 cells | 6.3% of 60,904 cells (eco-3) |
+| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-7) |
+| SLVT share | at most 32% of cells | 2.7% of 57,349 cells (route-10) | 3.2% of 58,780 cells (eco-7) |
 | Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate |
 | Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 |
 | FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 |
 | FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
 | Branch to redirect port | at most 6 cycles | 4 | 4 |
 | Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 |
-| ECO: cells moved | at most 1% of the base's placed cells (574) | | 162 |
-| Cells | about 50,000 planned | 47,139 synthesized, 57,444 placed | 47,557 synthesized, 60,904 placed (3,460 added by the ECO) |
-| Coverage of lines and branches | 90% | 98.97% and 98.23% | 98.99% and 98.22% |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (eco-signoff-4) |
+| ECO: cells moved | at most 1% of the base's placed cells (574) | | 3 (eco-7) |
+| Cells | about 50,000 planned | 48,389 synthesized, 57,349 placed | 48,818 synthesized, 58,780 placed (1,431 added by the ECO, 799 of them gates) |
+| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
 Figures of power and IR drop rest on the macro's typical-only timing and
 power view and the 2 mW per macro of the limits, so they are estimates.
 
 ## Status
 
-The base revision is signed off: signoff-5 gave SIGNOFF PASS in both modes at
-every corner with no pending item, and the project's own checks
-passed on the same layout (`runs/base_eco_provisions.rst`). That layout keeps
-the ECO points by name and every pin shape inside the die; a second build
-from a clean folder gave the same files byte for byte.
+Both revisions are signed off. The base (route-10) gave SIGNOFF PASS in
+signoff-8, and the ECO revision (eco-7) gave SIGNOFF PASS in eco-signoff-5,
+both in both modes at every corner with `signoff/pending` empty. The
+project's own checks passed on both layouts (`runs/eco_deferred_commit.rst`).
 
-The ECO revision is built by script on the routed base and proved equal to
-its patched RTL, but it is not signed off. Its whole sign-off run
-eco-signoff-2 failed one item, setup at SS: the ECO's early pick, from the
-load-return tag through the issue fan-out, misses by 171.5 ps. Every other
-check passed, among them the frozen outline, pins, ports, clock tree and
-supply layers, 162 cells moved of the 574 allowed, load-to-address of 2, and
-both equivalence proofs, and the project's own checks passed on that layout
-(`runs/eco_revision.rst`). Three attempts did not close the miss, and it
-stands in `signoff/pending` with its figure and cause. The patch also holds
-2,851 gates where about 150 were planned, because synthesis builds the
-readers of the pick's issue and candidate anew (specification, section
-12.5).
+The ECO now commits its early pick a cycle late (specification, section
+12.2): the load-return port reaches only a commit register, the R stage's
+valid, its fields and the B-side read, and the pick's own logic commits the
+op in the next cycle with the group's pick held. The base gained named
+points for this (the pick's own candidate, issue and slots, with the pick
+module's borders kept), with its function unchanged. The patch holds 799
+gates, moved 3 base cells and resized 11, against 2,851 gates, 162 and 5,226
+in the first ECO revision, which missed setup at SS by 171.5 ps.
 
-## Release 1.0
+Open or weak: the patch is larger than the 150 cells planned; the ECO takes
+about 100 ps from the base's pick paths, so the ECO revision keeps +23.8 ps of
+setup slack; hold at FF keeps +6.3 ps; and an early op may fire in the commit
+cycle of another, which the reviewed structure did not allow (specification,
+section 13.4).
 
-Release 1.0 is the commit that adds this section, which changes only
-documents and records after commit 60854a5. It holds both revisions; the
-base is signed off and released, and the ECO revision is delivered with one
-target open.
+## Release 1.1
 
-- `make signoff` from a clean checkout (commit 11efc87, whose sources equal
-  60854a5 but for the ECO bench) rebuilt the base and the ECO revision, and
-  both came out byte for byte the same as the ones signed off here
-  (synthesis, DEF, netlist, GDS and abstract of each). On the base it gave
-  SIGNOFF PASS, and every own check and view check passed. On the ECO it
-  gave SIGNOFF OPEN, with only setup at SS failing, as `signoff/pending`
-  lists it; the ECO's proofs, own checks and view checks passed
-  (`runs/release_1_0.rst`).
-- `signoff run --release` on the base configuration gave SIGNOFF PASS
-  (`runs/excerpts/release_base.txt`).
-- `signoff run --release` on the ECO configuration gave SIGNOFF FAIL on
-  setup at SS alone, since a release allows no open item; its other 29
-  checks passed, the record among them (`runs/excerpts/release_eco.txt`).
+Release 1.1 is the commit that adds this section, which changes only
+documents and records after commit 2cf2dc7. Both revisions are signed off and
+released.
 
-Open in 1.0: the ECO revision's setup at SS (-171.5 ps, listed in
-`signoff/pending` after three attempts, specification section 12.5), and the
-ECO's size, 2,851 gates against about 150 planned.
+- `make signoff RELEASE=1` from a clean checkout of commit 2cf2dc7 rebuilt
+  the base and the ECO revision, both byte for byte the same as the ones
+  signed off here, and ran both sign-off runs with the release bars
+  (`signoff run --release`), under which no item may be open and every main
+  figure must match `runs/signoff.csv`. It gave SIGNOFF PASS for the base (29 passed) and for the ECO revision
+  (30 passed), with the lock and the record passing, in 86 minutes. Every own check
+  and view check passed (`runs/release_1_1.rst`).
+- Open after 1.1: the items of the status above. After the release, the
+  ECO's testbench gained a case for mutant 19 of eco-signoff-5 (the
+  write-port bypass of an early store's data), which the release runs
+  predate.
+
+Release 1.0 (commit 881a306) held the base signed off and the first ECO
+revision with setup at SS open at -171.5 ps (`runs/release_1_0.rst`).
 
 ## Building and testing
 
@@ -106,7 +103,8 @@ with its version and the step it runs; all their command lines are in
 | `make views` | the base's hand-off views in `build/views/base` |
 | `make eco` | the ECO revision on the routed base, in `build/eco` |
 | `make eco-views` | the ECO revision's hand-off views in `build/views/eco` |
-| `make signoff` | both revisions from their sources, the sign-off command on both configurations, the project's own checks and the views |
+| `make signoff` | both revisions from their sources, the sign-off command on both configurations, the project's own checks and the views; `RELEASE=1` applies the release bars |
+| `make eco-paths` | the worst setup paths at SS from the load-return ports and through the pick, on both routed revisions |
 | `make sim` | every bench run in the four-state simulator |
 
 CI runs `.ci/run`, which calls `make test`. `build/` is a work folder and is
