@@ -1422,8 +1422,12 @@ weak or differs from the plan:
 * An early op may fire in the commit cycle of another (section 12.2), which
   the reviewed structure did not allow.
 * Hold at FF keeps +6.3 ps in both revisions.
-* Mutant 19 of eco-signoff-5, which drops the write-port bypass of an early
-  store's data, survived the ECO's testbench (section 13.5).
+* Mutant 19 of eco-signoff-5 and of the release run, which drops the
+  write-port bypass of an early store's data in one term, survives the ECO's
+  testbench (section 13.5). A case that writes an early store's data
+  register in each cycle around the transfer, in every thread, catches the
+  whole bypass removed in simulation, but sign-off's mutation run still left
+  the mutant alive, and the case is not in the ECO's testbench.
 
 13.5 ECO testbench
 ------------------
