@@ -45,6 +45,14 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets
 set tree_skew 30
 clock_tree_synthesis -max_skew $tree_skew
 set_propagated_clock [all_clocks]
+
+# The spare flops stay free for the tree builder and are held from here on,
+# so that timing repair leaves every spare as the island placed it.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set ::clock_tree_built 1
 estimate_parasitics -placement
 

@@ -27,7 +27,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_FLOORPLAN_INPUTS   := $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl \
                            flow/pins.tcl flow/taps.tcl flow/pdn.tcl
 FLOW_SCAN_INPUTS        := flow/setup.tcl flow/scan_swap.tcl
-FLOW_PLACE_INPUTS       := $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+FLOW_PLACE_INPUTS       := $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                            flow/reports.tcl
 FLOW_IMAGE_INPUTS       := flow/image.tcl
 FLOW_LATE_INPUTS        := $(FLOW_SDC) constraints/common.sdc flow/setup.tcl flow/clock_report.tcl \
@@ -130,8 +130,9 @@ abstract: $(FLOW_BUILD)/nosing_exu.lef
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the same check must refuse a copy with a macro turned and a pin moved east,
-# and a chain list that ends a chain on a synchronizer's first stage
+# the same check must refuse a copy with a macro turned, a pin moved east and
+# a spare island off its grid, and a chain list that ends a chain on a
+# synchronizer's first stage
 check-floorplan-fails: $(FLOW_BUILD)/3_place.def
 	@mkdir -p $(FLOW_BUILD)/bad
 	@$(OPENROAD) tests/cases/floorplan_bad.tcl > $(FLOW_BUILD)/bad/make_bad.log 2>&1 || \
@@ -143,6 +144,8 @@ check-floorplan-fails: $(FLOW_BUILD)/3_place.def
 	  echo "check_floorplan missed the pin beyond the die"; exit 1; \
 	elif ! grep -q 'ends on a synchronizer first stage' $(FLOW_BUILD)/bad/check.log; then \
 	  echo "check_floorplan missed the chain that ends on a synchronizer's first stage"; exit 1; \
+	elif ! grep -q 'off its grid point' $(FLOW_BUILD)/bad/check.log; then \
+	  echo "check_floorplan missed the spare island off its grid"; exit 1; \
 	else \
 	  grep '^FAIL' $(FLOW_BUILD)/bad/check.log; echo "check_floorplan refuses the bad floorplan"; \
 	fi

@@ -12,6 +12,11 @@ set place_density 0.60
 # First placement, for the chains
 # ----------------------------------------------------------------------------
 global_placement -skip_io -density $place_density
+
+# Spare islands go on their grid before the chains are stitched, so that
+# their flops join the chains; they are fixed from here on.
+source [file dirname [info script]]/spares.tcl
+spare_islands $block
 source [file dirname [info script]]/scan_stitch.tcl
 
 # pins follow the placed logic; their edge regions, groups and the free

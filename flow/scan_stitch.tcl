@@ -97,6 +97,10 @@ proc is_sync_first_stage {inst} {
   return [regexp {\.stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]]
 }
 
+proc chain_end_allowed {inst} {
+  return [expr {![is_sync_first_stage $inst] && ![string match spare_* [$inst getName]]}]
+}
+
 # chain numbers go to the clock with the most flops first
 proc by_flop_count {a b} {
   global flops_by_clock
@@ -118,16 +122,17 @@ foreach clock [lsort -command by_flop_count [dict keys $flops_by_clock]] {
       [lsort -command by_x [lrange $members 0 [expr {$half - 1}]]] \
       [lsort -decreasing -command by_x [lrange $members $half end]]]
 
-    # a chain never ends on a synchronizer's first stage: the last flop
-    # that is not one moves to the end
-    if {[is_sync_first_stage [lindex $order end]]} {
+    # A chain never ends on a synchronizer's first stage, nor on a spare
+    # flop, which may become one: the last flop that is neither moves to
+    # the end.
+    if {![chain_end_allowed [lindex $order end]]} {
       for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![is_sync_first_stage [lindex $order $index]]} {
+        if {[chain_end_allowed [lindex $order $index]]} {
           break
         }
       }
       if {$index < 0} {
-        error "scan: a chain of $clock holds only synchronizer first stages"
+        error "scan: a chain of $clock holds only synchronizer first stages and spares"
       }
       set moved [lindex $order $index]
       set order [concat [lreplace $order $index $index] [list $moved]]

@@ -19,6 +19,26 @@ set settings [file join [file dirname [info script]] .. flow setup.tcl]
 set utilization_target 52.0
 set utilization_low    51.0
 set utilization_high   54.5
+
+# The spare islands and their ties are counted in the utilization, and the
+# top of the band rises by their area (about 0.25% of the core), because
+# they are added on the frozen outline after the band was set.
+set spare_kinds {
+  inv    INVx2_ASAP7_75t_R  2
+  buf    BUFx2_ASAP7_75t_R  1
+  nand2  NAND2x1_ASAP7_75t_R 1
+  nor2   NOR2x1_ASAP7_75t_R 1
+  aoi22  AOI22x1_ASAP7_75t_R 1
+  oai22  OAI22x1_ASAP7_75t_R 1
+  xor2   XOR2x1_ASAP7_75t_R 1
+  hold   HB1xp67_ASAP7_75t_R 1
+  flop   SDFHx1_ASAP7_75t_R 2
+  tielo  TIELOx1_ASAP7_75t_R 1
+  tiehi  TIEHIx1_ASAP7_75t_R 1
+}
+set spare_islands_min  25
+set spare_hclk_flops   4
+set spare_grid_reach   4.0
 set aspect_target      1.3
 set aspect_tolerance   0.02
 set halo               2.0
@@ -40,6 +60,7 @@ proc run_checks {} {
   global def_file chains settings halo failures
   global utilization_target utilization_low utilization_high aspect_target aspect_tolerance
   global slvt_limit top_routing_layer
+  global spare_kinds spare_islands_min spare_hclk_flops spare_grid_reach
 
   foreach file [list $def_file $chains $settings] {
     if {![file readable $file]} {
@@ -87,10 +108,19 @@ proc run_checks {} {
       incr slvt
     }
   }
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set spare_share [expr {100.0 * $spare_area / ([$core dx] * double([$core dy]))}]
   set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] utilization \
-    [format "%.2f %% (cells, taps and macros over the core), band %.1f to %.1f" \
-      $utilization $utilization_low $utilization_high]
+  set top [expr {$utilization_high + $spare_share}]
+  verdict [expr {$utilization >= $utilization_low && $utilization <= $top}] utilization \
+    [format "%.2f %% (cells, taps, spares and macros over the core), band %.1f to %.2f (%.1f and %.2f of spares)" \
+      $utilization $utilization_low $top $utilization_high $spare_share]
 
   set slvt_share [expr {100.0 * $slvt / $cells}]
   verdict [expr {$slvt_share <= $slvt_limit}] slvt_share \
@@ -328,6 +358,87 @@ proc run_checks {} {
     "[llength $tracks] M7 tracks, [dict size $blocked] blocked over the die height, $open_reserved of every third left open, $extra others blocked, $on_reserved supply shapes on reserved tracks"
 
   # --------------------------------------------------------------------------
+  # Spare islands
+  # --------------------------------------------------------------------------
+  # Each island of the layout's grid (flow/spares.tcl) holds its full set of
+  # cells, fixed and within reach of its grid point, with its flops on the
+  # island's clock and every gate input and flop data pin on the island's
+  # own ties.
+  source [file join [file dirname [info script]] .. flow spares.tcl]
+  set grid [spare_grid $block]
+  set problems {}
+  set hclk_flops 0
+  set spare_count 0
+  foreach island $grid {
+    lassign $island number clock x y
+    foreach {kind master count} $spare_kinds {
+      set found 0
+      foreach index {0 1 {}} {
+        set name [expr {$index eq "" ? "spare_${number}_$kind" : "spare_${number}_${kind}_$index"}]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        incr found
+        incr spare_count
+        if {[[$inst getMaster] getName] ne $master} {
+          lappend problems "$name is a [[$inst getMaster] getName]"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+          lappend problems "$name is not fixed"
+        }
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {abs($cx - $x) > $spare_grid_reach || abs($cy - $y) > $spare_grid_reach} {
+          lappend problems [format "%s lies at (%.1f, %.1f), off its grid point (%.1f, %.1f)" $name $cx $cy $x $y]
+        }
+        if {$kind eq "flop"} {
+          if {[clock_source [$inst findITerm CLK]] ne $clock} {
+            lappend problems "$name is not on $clock"
+          } elseif {$clock eq "hclk"} {
+            incr hclk_flops
+          }
+          set data [[$inst findITerm D] getNet]
+          if {$data eq "NULL" || [$data getName] ne "spare_${number}_lo"} {
+            lappend problems "$name has its data off the island's low tie"
+          }
+        } elseif {![string match tie* $kind]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL"
+                || ![string match "spare_${number}_??" [[$iterm getNet] getName]])} {
+              lappend problems "$name/[[$iterm getMTerm] getName] is not on the island's ties"
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              lappend problems "$name/[[$iterm getMTerm] getName] drives a net"
+            }
+          }
+        }
+      }
+      if {$found != $count} {
+        lappend problems "island $number has $found of $count $kind"
+      }
+    }
+  }
+  set named 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr named
+    }
+  }
+  if {$named != $spare_count} {
+    lappend problems "[expr {$named - $spare_count}] spare cells belong to no island"
+  }
+  if {[llength $grid] < $spare_islands_min} {
+    lappend problems "[llength $grid] islands, fewer than $spare_islands_min"
+  }
+  if {$hclk_flops < $spare_hclk_flops} {
+    lappend problems "$hclk_flops hclk spare flops, fewer than $spare_hclk_flops"
+  }
+  verdict [expr {[llength $problems] == 0}] spare_islands \
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] {, }] : [format "%d islands, %d cells (%.1f um2), %d hclk flops, each on its grid point" [llength $grid] $spare_count [expr {$spare_area / $dbu / $dbu}] $hclk_flops]}]
+
+  # --------------------------------------------------------------------------
   # Scan chains
   # --------------------------------------------------------------------------
   set chain_flops [dict create]
@@ -382,6 +493,9 @@ proc run_checks {} {
     # the chain file keeps the brackets of escaped names escaped
     if {[regexp {\.stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [lindex $flops end]]]} {
       lappend problems "chain $index ends on a synchronizer first stage"
+    }
+    if {[string match spare_* [lindex $flops end]]} {
+      lappend problems "chain $index ends on a spare flop"
     }
     if {![driven_from [[$block findBTerm "scan_out\[$index\]"] getNet] $previous]} {
       lappend problems "chain $index does not reach scan_out\[$index\]"

@@ -4,8 +4,9 @@
 # Writes a copy of the placed DEF that the floorplan check must refuse: one
 # integer register-file macro turned from MY to R0, one front-end pin moved
 # from the north edge to the east edge, and one front-end pin centred on the
-# north edge, so that half of it lies beyond the die. A copy of the chain
-# list ends the hclk chain on a synchronizer's first stage.
+# north edge, so that half of it lies beyond the die. The spare island 05 is
+# moved 20 um east, off its grid point. A copy of the chain list ends the
+# hclk chain on a synchronizer's first stage.
 
 set build    $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -49,6 +50,21 @@ set x     [expr {([$box xMin] + [$box xMax]) / 2}]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M5] \
   [expr {$x - 12}] [expr {[$die yMax] - 96}] [expr {$x + 12}] [expr {[$die yMax] + 96}]
+
+# spare island off its grid
+set moved_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_05_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 20000}] $y
+    $inst setPlacementStatus FIRM
+    incr moved_spares
+  }
+}
+if {$moved_spares == 0} {
+  error "floorplan_bad: no spare island 05 to move"
+}
 
 if {$turned != 1} {
   error "floorplan_bad: found $turned macros to turn"
