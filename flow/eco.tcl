@@ -295,9 +295,11 @@ foreach flop $new_flops {
   set best_distance 0
   foreach inst [$block getInsts] {
     # a flop that another new flop already precedes is passed by, so that
-    # each new flop has a neighbour of its own in the chain list
+    # each new flop has a neighbour of its own in the chain list; spare
+    # flops stay as the base left them
     if {$inst eq $flop || [lsearch -exact $new_flops $inst] >= 0
         || ![string match SDFH* [[$inst getMaster] getName]]
+        || [string match spare_* [$inst getName]]
         || [dict exists $inserted [string map {\\ {}} [$inst getName]]]} {
       continue
     }

@@ -128,13 +128,14 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 MACROS = {"fakeregfile_64x64"}
 BUFFERS = re.compile(r"^(BUF|HB\d)")
 GENERATED = re.compile(r"(^|\.)_(port)?\d+_$")
+SPARES = re.compile(r"^spare_")
 
 
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 class Netlist:
-    def __init__(self, path, pins, functions):
+    def __init__(self, path, pins, functions, drop=None):
         try:
             text = open(path).read()
         except OSError as error:
@@ -173,6 +174,17 @@ class Netlist:
                 elif net:
                     conns[pin] = self.bit(net)
             self.cells[self.plain(name)] = (master, conns)
+        # Spare cells are neither registers nor logic of the design, and no
+        # patch reuses their nets. A scan input that a spare flop drove is
+        # left open, as scan pins are not compared.
+        if drop:
+            self.cells = {name: cell for name, cell in self.cells.items() if not drop.match(name)}
+            driven = {net for master, conns in self.cells.values() for pin, net in conns.items()
+                      if pins[master].get(pin) == "OUTPUT"}
+            for name, (master, conns) in self.cells.items():
+                if master.startswith("SDFH") and conns.get("SI") not in driven \
+                        and re.sub(r"\[\d+\]$", "", conns.get("SI", "")) not in self.ports:
+                    conns.pop("SI", None)
         self.pins = pins
         self.driver = {}
         self.sinks = {}
@@ -590,7 +602,7 @@ def main():
 
     pins = read_lef_pins(args.lef)
     functions = read_functions(args.lib)
-    base = Netlist(args.base, pins, functions)
+    base = Netlist(args.base, pins, functions, drop=SPARES)
     eco = Netlist(args.eco, pins, functions)
     if base.top != eco.top or base.ports != eco.ports:
         fail("the netlists differ in their top module or ports, which the ECO keeps")
