@@ -88,7 +88,7 @@ define eq_run
 	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
-	  < $(2) > $(1)/in/net.v
+	  --unused-spares < $(2) > $(1)/in/net.v
 	@cp -r $(4) $(1)/in/stages
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBS))))|" \
@@ -106,7 +106,7 @@ define eq_paired_run
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
 	  < $(3) > $(1)/in/ref.v
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
-	  < $(2) > $(1)/in/net.v
+	  --unused-spares < $(2) > $(1)/in/net.v
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBS))))|" \
 	    tools/eqcheck_paired.yaml > $(1)/job.yaml
