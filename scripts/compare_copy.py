@@ -2,10 +2,13 @@
 # ============================================================================
 # compare_copy.py: netlist copy for an equivalence comparison
 # ============================================================================
-# usage: compare_copy.py TOP [--port NAME]... [--cell PATTERN]... < in.v > out.v
+# usage: compare_copy.py TOP [--port NAME]... [--cell PATTERN]... [--unused-spares] < in.v > out.v
 # Each named output of module TOP leaves the port list and becomes a wire.
 # Instances of cells that match a pattern (such as taps, which have no
-# function) are removed. A port that is missing is an error.
+# function) are removed. A port that is missing is an error. With
+# --unused-spares, spare cells (names spare_*) that nothing reads are
+# removed with their ties, and each unused spare flop becomes a buffer on
+# its scan chain.
 
 import argparse
 import fnmatch
@@ -16,6 +19,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("top")
 parser.add_argument("--port", action="append", default=[])
 parser.add_argument("--cell", action="append", default=[])
+parser.add_argument("--unused-spares", action="store_true")
 options = parser.parse_args()
 text = sys.stdin.read()
 
@@ -32,6 +36,55 @@ if options.cell:
         return match.group(0)
 
     text = instance.sub(keep, text)
+
+# Unused spares: gates whose outputs drive nothing, flops whose data comes
+# from a spare tie, and ties that feed nothing else. Such a flop becomes a
+# buffer from its scan input to its output, which keeps the chain whole.
+spares_removed = 0
+if options.unused_spares:
+    statement = re.compile(r'^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\(([^;]*?)\);[ \t]*\n', re.M)
+    connection = re.compile(r'\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)', re.S)
+    cells = []
+    for match in statement.finditer(text):
+        pins = dict(connection.findall(match.group(3)))
+        cells.append((match.group(1), match.group(2).lstrip("\\").strip(), pins, match))
+    readers = {}
+    for master, name, pins, _ in cells:
+        for pin, net in pins.items():
+            if pin not in ("Y", "QN", "H", "L", "CON", "SN") and net:
+                readers.setdefault(net, []).append(name)
+    spare_ties = {pins.get("H") or pins.get("L") for master, name, pins, _ in cells
+                  if name.startswith("spare_") and master.startswith("TIE")}
+    remove = set()
+    flops = set()
+    for master, name, pins, _ in cells:
+        if not name.startswith("spare_") or master.startswith("TIE"):
+            continue
+        if master.startswith("SDFH"):
+            if pins.get("D") in spare_ties:
+                flops.add(name)
+        elif not readers.get(pins.get("Y", ""), []):
+            remove.add(name)
+    for master, name, pins, _ in cells:
+        if name.startswith("spare_") and master.startswith("TIE"):
+            net = pins.get("H") or pins.get("L")
+            if all(reader in remove or reader in flops for reader in readers.get(net, [])):
+                remove.add(name)
+
+    pieces = []
+    last = 0
+    for master, name, pins, match in cells:
+        if name in remove:
+            pieces.append(text[last:match.start()])
+        elif name in flops:
+            pieces.append(text[last:match.start()]
+                          + f"  BUFx2_ASAP7_75t_R {name} (.A({pins['SI']} ), .Y({pins['QN']} ));\n")
+        else:
+            continue
+        last = match.end()
+        spares_removed += 1
+    pieces.append(text[last:])
+    text = "".join(pieces)
 
 # outputs made internal
 header = re.search(r'\bmodule\s+\\?' + re.escape(options.top) + r'\s*\((.*?)\)\s*;', text, re.S)
@@ -54,4 +107,5 @@ for port in options.port:
         sys.exit(f"compare_copy.py: no output declaration of {port}")
 
 sys.stdout.write(text[:body_start] + body + text[body_end:])
-print(f"compare_copy.py: {len(options.port)} ports made internal, {removed} instances removed", file=sys.stderr)
+print(f"compare_copy.py: {len(options.port)} ports made internal, {removed} instances removed, "
+      f"{spares_removed} unused spare cells removed", file=sys.stderr)
