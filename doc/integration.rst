@@ -35,19 +35,52 @@ Constraints                nosing_exu_func.sdc,           one file a mode, which
                            nosing_exu_shift.sdc
 =========================  =============================  ===========================================================
 
-Each timing model is checked by ``make check-liberty``: its pins and
-directions equal those of the abstract and of the netlist, and every setup,
-hold and clock-to-output arc of a port lies within 3 ps of the routed block's
-own timing at that corner. The largest difference seen on the base was
-0.98 ps at SS over 3,476 arcs. ``make check-liberty-fails`` shows the check
-refusing copies of the SS model with a pin removed, a direction flipped, an
-arc moved by 50 ps and a line out of the syntax.
+The timing models carry the 5% OCV of the specification. Their setup and
+hold arcs hold the derated checks, and the late clock-to-output arcs hold the
+block's clock tree, register and output path at the late derate (1.05), the
+early ones (the groups with an ``sdf_cond``) at the early derate (0.95). The
+model writer derates the checks but writes every delay arc without OCV,
+whatever the constraints set, so ``flow/views_model.tcl`` scales the
+clock-to-output tables by the derates of the hand-off constraints, and each
+model states them in its ``comment`` attribute. The scaling is exact while
+no output path passes through a register-file macro, whose derate is 10%,
+and none does in either revision. The clock tree path arcs are left without
+OCV, because a tree builder at the top level reads them as the block's
+insertion delay.
 
-The setup and hold arcs of the models include the 5% OCV of the
-specification. The clock-to-output arcs were written without it, so the top
-level applies its cell derate to them, and no check derate, as it does to its
-own cells. The arcs of core_rst_n hold its maximum delay as an ordinary setup
-arc and are not compared by the check.
+The top level must therefore not derate the block's arcs again. It sets its
+cell derate on the block's cell to 1.0, early and late
+(``set_timing_derate -late -cell_delay 1.0 [get_lib_cells */nosing_exu]``
+and the same for ``-early``), and no check derate, while its own cells and
+nets keep their 5%. With ideal clocks the timer takes the clock tree path
+arcs off the clock-to-output arcs, so before the top level's tree is built a
+clock-to-output figure also keeps the OCV of the block's clock tree. The arcs
+of core_rst_n hold its maximum delay as an ordinary setup arc and are not
+compared by the check.
+
+Each timing model is checked by ``make check-liberty``. Its pins and
+directions must equal those of the abstract and of the netlist, and every
+setup, hold and clock-to-output arc of a port must lie within 3 ps of the
+routed block's own timing at that corner with OCV. The same check refuses a
+model whose comment states other derates than the constraints, or one of
+whose arcs lies nearer the block's timing without OCV than with it. The
+largest difference seen on the base was 1.04 ps at SS over 3,476 arcs. Table
+2 gives one clock-to-output arc of the base (complete0_status, rising, clock
+slew 0 and 6.4 fF), against the block's own worst path to that output.
+
+======  ======  ======================  ===================  ==========
+Side    Corner  Block without OCV (ps)  Block with OCV (ps)  Model (ps)
+======  ======  ======================  ===================  ==========
+Late    SS      523.0                   549.2                549.8
+Early   SS      502.2                   477.1                477.0
+Late    FF      276.2                   290.0                290.4
+Early   FF      265.8                   252.5                252.5
+======  ======  ======================  ===================  ==========
+
+``make check-liberty-fails`` shows the check refusing copies of the SS model
+with a pin removed, a direction flipped, an arc moved by 50 ps, the
+clock-to-output arcs taken back to the timing without OCV and a line out of
+the syntax.
 
 2 Outline and pins
 ==================
@@ -91,7 +124,7 @@ estimates.
 =========================
 
 core_clk (850 MHz) enters at the centre of the north edge and hclk (400 MHz)
-on the west edge. The two are asynchronous. Table 2 gives the clock arrival at
+on the west edge. The two are asynchronous. Table 3 gives the clock arrival at
 the registers of the base, measured by sign-off (signoff-5). The port budgets
 of the Nosing-EXU Interface count from this mean arrival, and the hand-off
 constraints name a register clock pin within 0.2 ps of it as their reference.
@@ -133,7 +166,7 @@ transfer while the logic behind it is in reset.
 ======
 
 The block has 12 scan chains on scan_in[11:0] and scan_out[11:0], with
-scan_en shared. Chains 0 to 10 are on core_clk and chain 11 on hclk. Table 3
+scan_en shared. Chains 0 to 10 are on core_clk and chain 11 on hclk. Table 4
 gives their lengths. Every stage passes its complement to the next, so a chain
 of odd length returns its input inverted.
 

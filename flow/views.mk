@@ -75,7 +75,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/$(TOP)_
 # Check of the timing models
 # ----------------------------------------------------------------------------
 # Pins and directions against the abstract and the netlist, and port arcs
-# against the block's own timing at the same corner
+# against the block's own timing at the same corner, with OCV
 VIEWS_CHECK = python3 scripts/check_liberty.py $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
 
 check-liberty: $(VIEWS_FILES) $(VIEWS_PORTS)
@@ -84,13 +84,15 @@ check-liberty: $(VIEWS_FILES) $(VIEWS_PORTS)
 	  status=$$?; grep -v '^  ' $(VIEWS_DIR)/check_liberty.txt; exit $$status
 
 # The check must refuse copies of the SS model with a pin removed, a
-# direction flipped, an arc moved by 50 ps and a line out of the syntax.
+# direction flipped, an arc moved by 50 ps, the clock-to-output arcs without
+# OCV and a line out of the syntax.
 VIEWS_BAD := $(VIEWS_DIR)/bad
 
 check-liberty-fails: $(VIEWS_FILES) $(VIEWS_PORTS)
 	@rm -rf $(VIEWS_BAD)
 	@python3 tests/cases/liberty_bad.py $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_BAD)
-	@failed=0; for fault in pin_removed:pins direction_flipped:directions arc_moved:arcs unreadable:liberty; do \
+	@failed=0; for fault in pin_removed:pins direction_flipped:directions arc_moved:arcs ocv_removed:ocv \
+	    unreadable:liberty; do \
 	  case=$${fault%%:*}; expected=$${fault#*:}; \
 	  $(VIEWS_CHECK) $(VIEWS_BAD)/$$case.lib $(VIEWS_DIR)/reports/ports_ss.txt > $(VIEWS_BAD)/$$case.txt; \
 	  status=$$?; \

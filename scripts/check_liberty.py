@@ -4,7 +4,7 @@
 # ============================================================================
 # usage: check_liberty.py ABSTRACT.lef NETLIST.v MODEL.lib PORTS.txt [MODEL.lib PORTS.txt ...]
 # PORTS.txt is the port timing that flow/views_model.tcl writes beside each
-# model, from the same session.
+# model, from the same session, with OCV and without.
 
 import re
 import sys
@@ -12,8 +12,8 @@ import sys
 # An arc may differ from the block's own timing by 3 ps. The model's tables
 # are interpolated at the block's pin slews and loads, which fall between
 # their index points, and its values are printed to 10 fs. On the base layout
-# no compared arc moved by more than 1 ps at any corner, and a fault of 50 ps
-# stays far outside.
+# no compared arc moved by more than 1.04 ps at any corner, and a fault of
+# 50 ps or an arc without its 5% OCV stays far outside.
 TOLERANCE_PS = 3.0
 
 failures = 0
@@ -233,7 +233,7 @@ TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_
 
 
 def read_model(path):
-    """Cell name, pins {name: direction}, buses, supply pins and arcs of a view."""
+    """Cell name, pins {name: direction}, buses, supply pins, arcs and comment of a view."""
     library = parse_liberty(read(path, path))
     time_scale = unit_scale(library.attributes.get("time_unit"), 1e-12, {"ps": 1e-12, "ns": 1e-9})
     load_unit = library.complex.get("capacitive_load_unit")
@@ -303,7 +303,7 @@ def read_model(path):
                 add_pin(member, group.name(), group.attributes.get("direction"))
         elif group.kind == "pg_pin":
             supplies.add(group.name())
-    return cell.name(), pins, buses, supplies, arcs
+    return cell.name(), pins, buses, supplies, arcs, library.attributes.get("comment", "")
 
 
 # ============================================================================
@@ -367,24 +367,27 @@ def read_netlist(path):
 # ============================================================================
 
 def read_port_timing(path):
-    clocks, checks, outputs, bound, untimed = {}, [], [], set(), set()
+    clocks, checks, outputs, bound, untimed, derates = {}, [], [], set(), set(), {}
     for number, line in enumerate(read("ports", path).splitlines(), 1):
         fields = line.split()
         if not fields or line.startswith("#"):
             continue
         try:
-            if fields[0] == "clock" and len(fields) == 7:
+            if fields[0] == "derate" and len(fields) == 5 and fields[1] == "late" and fields[3] == "early":
+                derates = {"late": float(fields[2]), "early": float(fields[4])}
+            elif fields[0] == "clock" and len(fields) == 7:
                 clocks[fields[1]] = {"port": fields[2], "max_rise": float(fields[3]), "max_fall": float(fields[4]),
                                      "min_rise": float(fields[5]), "min_fall": float(fields[6])}
-            elif fields[0] == "check" and len(fields) == 9 and fields[1] in ("setup", "hold") \
+            elif fields[0] == "check" and len(fields) == 10 and fields[1] in ("setup", "hold") \
                     and fields[4] in ("rise", "fall") and fields[5] in ("rise", "fall"):
                 checks.append({"check": fields[1], "pin": fields[2], "clock": fields[3], "edge": fields[4],
-                               "transition": fields[5], "value": float(fields[6]), "slew": float(fields[7]),
-                               "endpoint": fields[8]})
-            elif fields[0] == "output" and len(fields) == 9 and fields[1] in ("late", "early") \
+                               "transition": fields[5], "value": float(fields[6]), "nominal": float(fields[7]),
+                               "slew": float(fields[8]), "endpoint": fields[9]})
+            elif fields[0] == "output" and len(fields) == 10 and fields[1] in ("late", "early") \
                     and fields[4] in ("rise", "fall") and fields[5] in ("rise", "fall"):
                 outputs.append({"side": fields[1], "pin": fields[2], "clock": fields[3], "edge": fields[4],
-                                "transition": fields[5], "value": float(fields[6]), "load": float(fields[7])})
+                                "transition": fields[5], "value": float(fields[6]), "nominal": float(fields[7]),
+                                "load": float(fields[8])})
             elif fields[0] == "bound" and len(fields) == 3:
                 bound.add(fields[2])
             elif fields[0] == "untimed" and len(fields) == 2:
@@ -395,10 +398,12 @@ def read_port_timing(path):
             give_up("ports", f"{path} line {number}: cannot read {line!r}")
     if not clocks or not (checks or outputs):
         give_up("ports", f"{path} holds no clock or no timing")
+    if not derates:
+        give_up("ports", f"{path} does not give the derates it was timed with")
     for item in checks + outputs:
         if item["clock"] not in clocks:
             give_up("ports", f"{path}: {item['pin']} is timed against the unknown clock {item['clock']}")
-    return clocks, checks, outputs, bound, untimed
+    return clocks, checks, outputs, bound, untimed, derates
 
 
 # ============================================================================
@@ -410,7 +415,7 @@ def family(pin):
 
 
 def check_pins(label, model, abstract, netlist):
-    cell_name, pins, buses, supplies, _ = model
+    cell_name, pins, buses, supplies, _, _ = model
     macro_name, lef_pins, lef_supplies = abstract
     module_name, net_pins, net_buses = netlist
     names = {cell_name, macro_name, module_name}
@@ -450,8 +455,8 @@ def model_arc(arcs, pin, related, timing_type, early):
 
 
 def check_arcs(label, model, timing):
-    _, pins, _, _, arcs = model
-    clocks, checks, outputs, bound, untimed = timing
+    _, pins, _, _, arcs, _ = model
+    clocks, checks, outputs, bound, untimed, _ = timing
     clock_ports = {clock["port"] for clock in clocks.values()}
     used = set()
     compared, misses, missing = [], [], []
@@ -508,6 +513,41 @@ def check_arcs(label, model, timing):
     return compared
 
 
+def check_ocv(label, model, timing, compared):
+    """Arcs nearer the block's timing with OCV than without, and the derates stated."""
+    derates = timing[5]
+    problems, without, ratios = [], [], {"late": [], "early": []}
+    counts = {"clock-to-output": 0, "check": 0, "too close to tell": 0}
+
+    stated = re.search(r"late derate (\d+(?:\.\d*)?) and early derate (\d+(?:\.\d*)?)", model[5])
+    if not stated:
+        problems.append("the library comment states no OCV")
+    elif abs(float(stated.group(1)) - derates["late"]) > 1e-6 or abs(float(stated.group(2)) - derates["early"]) > 1e-6:
+        problems.append(f"the library comment states late {stated.group(1)} and early {stated.group(2)}")
+
+    for _, name, kind, item, value in compared:
+        if abs(item["value"] - item["nominal"]) <= 2 * TOLERANCE_PS:
+            counts["too close to tell"] += 1
+            continue
+        if abs(value - item["nominal"]) <= abs(value - item["value"]):
+            without.append(f"{name} {value:.1f} against {item['value']:.1f} with OCV, {item['nominal']:.1f} without")
+            continue
+        if kind.startswith("clock_to_output"):
+            counts["clock-to-output"] += 1
+            ratios[item["side"]].append(value / item["nominal"])
+        else:
+            counts["check"] += 1
+
+    closest = ", ".join(f"{side} {min(values):.3f} to {max(values):.3f}" for side, values in ratios.items() if values)
+    report(f"ocv {label}", not problems and not without and counts["clock-to-output"] > 0,
+           f"{counts['clock-to-output']} clock-to-output and {counts['check']} check arcs carry the OCV of the "
+           f"block's timing (late {derates['late']:g}, early {derates['early']:g})"
+           + (f", {counts['too close to tell']} too close to tell" if counts["too close to tell"] else "")
+           + (f"; clock to output over the timing without OCV: {closest}" if closest else "")
+           + (f"; {'; '.join(problems)}" if problems else "")
+           + (f"; {len(without)} arcs without OCV: {listing(without, 3)}" if without else ""))
+
+
 def print_figures(label, compared):
     """Worst figure of the model for each port family, in ps."""
     figures = {}
@@ -536,7 +576,9 @@ for model_path, timing_path in zip(sys.argv[3::2], sys.argv[4::2]):
     try:
         model = read_model(model_path)
         check_pins(label, model, abstract, netlist)
-        compared = check_arcs(label, model, read_port_timing(timing_path))
+        timing = read_port_timing(timing_path)
+        compared = check_arcs(label, model, timing)
+        check_ocv(label, model, timing, compared)
     except LibertyError as error:
         report(f"liberty {label}", False, f"{model_path}: {error}")
         continue

@@ -3,9 +3,9 @@
 # liberty_bad.py: faulty copies of a timing model
 # ============================================================================
 # usage: liberty_bad.py MODEL.lib FOLDER
-# Writes pin_removed.lib, direction_flipped.lib, arc_moved.lib and
-# unreadable.lib into FOLDER, each with one fault, and stops if the model
-# lacks a pin or arc that a fault needs.
+# Writes pin_removed.lib, direction_flipped.lib, arc_moved.lib,
+# ocv_removed.lib and unreadable.lib into FOLDER, each with one fault, and
+# stops if the model lacks a pin, arc or statement that a fault needs.
 
 import os
 import re
@@ -40,6 +40,11 @@ def pin_span(text, name):
     if not match:
         stop(f"no pin {name} in the model")
     return match.start(), group_span(text, match.start())
+
+
+def scaled(values_text, factor):
+    return re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                  lambda number: f"{float(number.group(0)) * factor:.2f}", values_text)
 
 
 def moved(values_text):
@@ -78,6 +83,30 @@ arc, count = re.subn(r"values\s*\((.*?)\)\s*;", lambda values: "values(" + moved
 if not count:
     stop(f"the setup arc of {MOVED_PIN} has no values")
 cases["arc_moved"] = model[:start] + pin[:setup.start()] + arc + pin[setup_end:] + model[end:]
+
+# every clock-to-output table taken back to the timing without OCV, the
+# library comment left as it is
+stated = re.search(r"late derate (\d+(?:\.\d*)?) and early derate (\d+(?:\.\d*)?)", model)
+if not stated:
+    stop("the model states no derates")
+late, early = float(stated.group(1)), float(stated.group(2))
+pieces, position, undone = [], 0, 0
+for timing in re.finditer(r"^\s*timing\s*\(\s*\)\s*\{", model, re.M):
+    if timing.start() < position:
+        continue
+    end = group_span(model, timing.start())
+    group = model[timing.start():end]
+    if re.search(r"timing_type\s*:\s*(rising|falling)_edge\s*;", group):
+        factor = 1.0 / (early if "sdf_cond" in group else late)
+        group, count = re.subn(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()(.*?)(\)\s*;)",
+                               lambda table: table.group(1) + scaled(table.group(2), factor) + table.group(3),
+                               group, flags=re.S)
+        undone += count
+    pieces.append(model[position:timing.start()] + group)
+    position = end
+if not undone:
+    stop("the model has no clock-to-output tables")
+cases["ocv_removed"] = "".join(pieces) + model[position:]
 
 # an attribute without its colon
 library = re.search(r"^library\s*\([^)]*\)\s*\{\n", model, re.M)
