@@ -1422,12 +1422,10 @@ weak or differs from the plan:
 * An early op may fire in the commit cycle of another (section 12.2), which
   the reviewed structure did not allow.
 * Hold at FF keeps +6.3 ps in both revisions.
-* Mutant 19 of eco-signoff-5 and of the release run, which drops the
-  write-port bypass of an early store's data in one term, survives the ECO's
-  testbench (section 13.5). A case that writes an early store's data
-  register in each cycle around the transfer, in every thread, catches the
-  whole bypass removed in simulation, but sign-off's mutation run still left
-  the mutant alive, and the case is not in the ECO's testbench.
+* The ECO's testbench gained the data of an early store (section 13.5)
+  after eco-signoff-5 and release 1.1. Sign-off's mutation run with it
+  catches mutant 19, and its lock, design and bench checks pass on the ECO
+  sources, but no whole sign-off of the ECO revision has run with it.
 
 13.5 ECO testbench
 ------------------
@@ -1467,6 +1465,10 @@ the fire cycle        the transfer; afterwards the group still sends four reques
                       and a fifth only after a credit returns (EC-1)
 early store to        the early store completes in the cycle of its request with the right
 completion            address and data, and a later store of its thread follows it (EC-2)
+data of an early      an op of the thread writes the early store's data register one cycle
+store                 before the transfer, in it, or one or two cycles after it, and the store
+                      takes the new value from the register file, from the write port in its
+                      fire or R cycle, or from the ALU, in every thread
 reader of an early    an op of the thread that reads the early load's destination, arriving
 load                  before the transfer, in it, in the commit cycle or after, stores the
                       early load's data and not the older value (EC-2)
@@ -1477,11 +1479,22 @@ entry                 entry while another thread has a ready load; both loads co
 ====================  ==========================================================================
 
 The first five cases pass on the ECO RTL and on the base RTL with the base's
-bound, and the last five run in the ECO revision only. Each of their checks
+bound, and the last six run in the ECO revision only. Each of their checks
 was seen to fail once, on a copy of the bench that expects the other
 revision's timing or a wrong address or value, or on a copy of the ECO RTL
 with a fault put in (a lost front-end arrival, a lost credit, no scoreboard
 bit for an early load, only the thread held in the commit cycle, the early
-pick turned off). The stray return was added when the sign-off's mutation
-run left the veto's test of an integer write alive, and that mutant now fails
-the hazards run.
+pick turned off, the early store's select of the write port's last write
+dropped). The stray return was added when the sign-off's mutation run left
+the veto's test of an integer write alive, and that mutant now fails the
+hazards run.
+
+The data of an early store was added for mutant 19 of eco-signoff-5 and of
+release 1.1, which drops that select for thread 3 of group 1. The early
+store's data register is read from the macro at the end of the fire cycle,
+at the same edge at which the write port writes it, and the macro returns
+the old word, so the store must take the write port's last write
+(wdata_last). An ALU op of the thread picked LAT_ALU cycles before the fire
+cycle writes the register then, with nothing pending and no veto, and no
+other case did so. Sign-off's mutation run on the ECO sources with this
+case catches the mutant in the hazards run.

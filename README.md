@@ -80,9 +80,10 @@ released.
   figure must match `runs/signoff.csv`. It gave SIGNOFF PASS for the base (29 passed) and for the ECO revision
   (30 passed), with the lock and the record passing, in 86 minutes. Every own check
   and view check passed (`runs/release_1_1.rst`).
-- Open after 1.1: the items of the status above, and mutant 19 of the ECO's
-  mutation runs (the write-port bypass of an early store's data), which
-  survives the ECO's testbench (specification, section 13.4).
+- Open after 1.1: the items of the status above. After the release, the
+  ECO's testbench gained a case that catches mutant 19 of the ECO's mutation
+  runs (the write-port bypass of an early store's data), which the release
+  runs predate (specification, section 13.4).
 
 Release 1.0 (commit 881a306) held the base signed off and the first ECO
 revision with setup at SS open at -171.5 ps (`runs/release_1_0.rst`).
