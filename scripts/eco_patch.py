@@ -175,16 +175,20 @@ class Netlist:
                     conns[pin] = self.bit(net)
             self.cells[self.plain(name)] = (master, conns)
         # Spare cells are neither registers nor logic of the design, and no
-        # patch reuses their nets. A scan input that a spare flop drove is
-        # left open, as scan pins are not compared.
+        # patch reuses their nets. What a spare flop drove (its scan chain
+        # link, through hold buffers at most) runs free, as scan pins are
+        # not compared.
+        self.free = set()
         if drop:
             self.cells = {name: cell for name, cell in self.cells.items() if not drop.match(name)}
             driven = {net for master, conns in self.cells.values() for pin, net in conns.items()
                       if pins[master].get(pin) == "OUTPUT"}
-            for name, (master, conns) in self.cells.items():
-                if master.startswith("SDFH") and conns.get("SI") not in driven \
-                        and re.sub(r"\[\d+\]$", "", conns.get("SI", "")) not in self.ports:
-                    conns.pop("SI", None)
+            for master, conns in self.cells.values():
+                for pin, net in conns.items():
+                    if pins[master].get(pin) != "OUTPUT" and net not in driven \
+                            and not net.startswith("const") \
+                            and self.ports.get(re.sub(r"\[\d+\]$", "", net)) != "input":
+                        self.free.add(net)
         self.pins = pins
         self.driver = {}
         self.sinks = {}
@@ -297,7 +301,7 @@ def simulate(netlist, functions, cuts, cut_values=None):
         driver = netlist.driver.get(net)
         if driver is None:
             base = re.sub(r"\[\d+\]$", "", net)
-            if netlist.ports.get(base) != "input":
+            if netlist.ports.get(base) != "input" and net not in netlist.free:
                 fail(f"net {net} has no driver")
             values[net] = random_words("port:" + net)
             continue
@@ -729,11 +733,24 @@ def main():
     # Pick logic is seldom one under random values, so a signature with few
     # ones or zeros still proposes a few base nets, the kept nets' cones
     # first, and the solver decides.
+    # nets that only a spare flop's chain link feeds are no candidates
+    spare_fed = set(base.free)
+    frontier = list(base.free)
+    while frontier:
+        net = frontier.pop()
+        for cell, _ in base.sinks.get(net, []):
+            if cell in base.leaf_cells:
+                continue
+            master, conns = base.cells[cell]
+            for pin, out in conns.items():
+                if base.pins[master].get(pin) == "OUTPUT" and out not in spare_fed:
+                    spare_fed.add(out)
+                    frontier.append(out)
     available = {}
     for net, words in base_cones.items():
         available.setdefault(signature(words), []).append((0, net))
     for net, words in base_values.items():
-        if net.startswith("const") or net in cuts:
+        if net.startswith("const") or net in cuts or net in spare_fed:
             continue
         driver = base.driver.get(net)
         buffered = driver is not None and driver[0] not in base.leaf_cells \
