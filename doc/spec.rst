@@ -767,6 +767,46 @@ each rail as a whole, so the share-out of Table 21 has not been checked part
 by part. The 1.7 mV left under the limit is less than the reserve of that
 table.
 
+10.9 Spare cells
+----------------
+
+The base carries spare cells, so that a fix after tape-out can be made in
+the metal and via layers alone (section 14). They stand in 28 islands of 13
+cells, 364 cells and 47.8 um2 in all (0.21% of the core). Each island holds
+two inverters (INVx2), a buffer (BUFx2), a NAND2, a NOR2, an AOI22, an OAI22,
+an XOR2, a hold delay cell (HB1xp67), two scan flops (SDFHx1) and one TIELO
+and one TIEHI. Every spare cell's name starts with spare_, and the island
+number follows it (spare_05_nand2_0).
+
+The islands lie on a grid that the placement script derives from the macro
+rows. The middle band, which holds the pick and the operand selects, has two
+rows of eight islands at one third and two thirds of its height. The north
+band and the strip beside the scratchpads have one island at every other
+column of the same pitch (21.5 um), the centre gap one at each macro row, and
+the west end three, beside the register block. The flops of those three
+islands are clocked by hclk (six flops), all others by core_clk (50 flops).
+
+The islands are placed right after the first global placement, before the
+scan stitch and the clock tree, and are fixed from then on, so the
+timing-driven placement builds around them. The gate inputs are tied to the
+island's own TIELO and TIEHI on dont_touch nets (NAND2 and AOI22 high, all
+others low), which tie repair leaves alone, and the gate outputs stay open.
+The flops have their data tied low and sit on the clock port's own net, so
+the tree builder hangs them on ungated leaves and a later use is not bound
+to a clock gate. They are stitched into the chains, and the stitch never ends
+a chain on a spare, so either flop of an island can become a synchronizer's
+first stage. The gates are dont_touch from the start and the flops from the
+clock tree on, so timing repair leaves every spare as it was placed.
+
+The ECO script leaves spare cells out of the base's registers and out of the
+nets that a patch may reuse, and the ECO's new flops never take a spare as
+their scan neighbour. The equivalence jobs take unused spares off the
+candidate's copy, and an unused spare flop becomes a buffer on its chain
+there, because nothing reads it while scan shift is off. The floorplan check
+counts the spares in the utilization band, whose top rises by their area,
+and fails on an island that is not complete, not fixed or more than 4 um off
+its grid point.
+
 ==================
 11 Timing budgets
 ==================
@@ -1148,8 +1188,10 @@ issue_slot as a point                        yes         the commit masks the is
                                                          deferred commit, Table 2)
 lower density beside the integer banks       no          the deferred commit placed 1,431 new cells with
                                                          the base locked and moved 3 base cells (eco-7)
-spare gates                                  no          the first revision's patch held 2,851 gates of
+spare gates for the ECO revision             no          the first revision's patch held 2,851 gates of
                                                          33 kinds
+spare cells for a metal-only fix             yes         28 islands of 13 cells (section 10.9), used by
+                                                         the metal-only revision (section 14)
 room on the clock leaves for four flops      no          the four flops joined leaves of 6 to 10 sinks
 local re-stitching of the scan chains        no          the script stitches each new flop by query
 ===========================================  ==========  ===================================================
