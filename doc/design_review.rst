@@ -384,3 +384,70 @@ the reason for none, and the test or run that covers it.
      - bench run hazards of the ECO revision, case back to back (Nosing-EXU
        Specification, section 13.5) and the case of EC-3, in both groups
      - pass in eco-signoff-5
+
+Review of the spare cells and the metal-only revision
+=====================================================
+
+The spare cells of the base and the metal-only revision (Nosing-EXU
+Specification, section 14) were reviewed against the requirements, the plan
+and the built ECO revision. Table 4 gives each finding on the revision's
+function, the fix or the reason for none, and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 7 24 17 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - MR-3 A single flop for CORE_CTRL takes the wrong data
+     - The register block registers each write decode in the address phase
+       and writes in the data phase. With one flop decoding 0x014, a
+       THREAD_EN write with data 0xFF in its data phase, while the CORE_CTRL
+       write's address phase is on the bus, sets EARLY_DIS although 0 was
+       written, and a read right after the write misses the new value.
+     - serious
+     - CORE_CTRL takes a registered write decode and the bit, two hclk
+       flops, and is read at its next value, as the block's other
+       registers are. With the synchronizer the change needs four flops.
+     - bench run enables of the metal-only revision: at each of eight
+       enable changes under load, THREAD_EN and CORE_CTRL written back to
+       back with different values of bit 0, in alternating order, each
+       register read right after its write or the other one's
+     - pass in the bench check of the metal-only sign-off configuration;
+       fails on a copy with the decode taken in the address phase, and on
+       one that reads the stored bit
+   * - hresetn alone
+     - An hresetn alone turns the early pick back on while the core runs.
+     - minor
+     - Stated in the register table and the reset table of the Nosing-EXU
+       Interface. Software writes CORE_CTRL again after an hresetn, as it
+       does THREAD_EN. core_rst_n alone keeps the bit, and the synchronizer
+       is set in the core's reset.
+     - bench runs reset_ahb (bit set, hresetn alone in traffic, a write of
+       the bit offered in the reset, CORE_CTRL read after it and the early
+       pick measured) and reset_core (bit set, core_rst_n alone in
+       traffic, CORE_CTRL read in and after the reset and the early pick
+       measured)
+     - pass in the bench check of the metal-only sign-off configuration;
+       fails on a copy whose bit the hresetn leaves, and on one whose bit
+       the core's reset clears
+   * - D input of early_allow_q
+     - early_allow_q's D input lies on the load-return port's path through
+       the port's capture, where a metal-only change cannot size anything.
+     - minor
+     - The bit gates the register's output side in a kept gate,
+       early_allow_open, and the D input stays as the ECO revision has it.
+       The ECO's port and pick paths are to be timed on the metal-only
+       layout against the ECO revision's.
+     - bench runs hazards and workload (load-to-address three with the bit
+       set and two with it clear, and writes that reach the core in the
+       fire cycle and in the commit cycle of an early pick), and the
+       assertion early_off_no_fire in every run
+     - the function passes in the bench check of the metal-only sign-off
+       configuration and fails on copies without the gate, without the
+       synchronizer or with the commit gated; the timing of the layout is
+       not yet run

@@ -211,7 +211,29 @@ differ from the base's in the netlist, the parasitics, the timing models and
 the GDS. The abstracts have the same pins and M7 obstructions, and their
 obstructions on the lower layers follow each revision's routing.
 
-10 Estimates
+10 The metal-only revision
+==========================
+
+The metal-only revision adds CORE_CTRL (byte 0x014) to the register block.
+Its bit 0, EARLY_DIS, turns off the ECO's early pick in both groups, so that
+load-to-address returns to the base's three cycles while every other result
+at the ports stays that of the ECO revision (Nosing-EXU Interface, section
+5.8). The bit resets to 0, which leaves the early pick on.
+
+Software that needs the base's latency writes 1 to CORE_CTRL and can rely on
+the setting once 2 hclk plus 4 core_clk cycles have passed after the write's
+data phase. It needs no drain of loads or traffic first, because an early op
+that fired before the bit arrived completes as usual. A read of CORE_CTRL
+right after the write returns the new value, but does not show that the core
+has taken it.
+
+An hresetn alone clears CORE_CTRL while the core runs on, and the early pick
+comes back. Software that keeps the early pick off therefore writes
+CORE_CTRL again after every hresetn, as it writes THREAD_EN again after one.
+A core_rst_n alone leaves CORE_CTRL as it was, and the setting holds through
+the core's reset.
+
+11 Estimates
 ============
 
 Paths through the register-file macros rest on their typical-only timing

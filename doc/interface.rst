@@ -457,6 +457,7 @@ Memory ops of one group                       leave on their port in pick order
 Memory ops of different groups                no order between the two ports
 Load returns on both ports in one cycle       independent, each writes its own group's banks
 THREAD_EN written while the thread runs       ops in flight complete, picks may go on for up to two core_clk cycles (section 5.6)
+CORE_CTRL written around an early pick        the fire cycle follows the setting that the pick sees in it, an op picked early commits whatever the setting in its commit cycle, no op is lost or taken twice (section 5.8)
 AHB read right after a write to one register  returns the written value
 AHB write to ID, COUNT_k or an unmapped word  ignored
 SNAP_CTRL write while a snapshot is busy      ignored
@@ -467,6 +468,23 @@ W1C clear and a new error in one hclk cycle   the bit stays set
 Error while its source's handshake is busy    remembered and sent after it, so the bit is set again if it was cleared meanwhile
 ============================================  ===============================================================================================================================================
 
+5.8 Early pick disable
+----------------------
+
+In the metal-only revision (Nosing-EXU Specification, section 14), bit 0 of
+CORE_CTRL, EARLY_DIS, turns off the early pick of section 5.5 in both groups.
+While the pick sees it set, no op is picked early, every load wakes its
+dependents as in the base, and load-to-address takes three cycles. An op
+picked early in the cycle before the bit arrives is committed as usual, and
+its request and completion keep the ECO revision's timing.
+
+EARLY_DIS crosses into core_clk through one two-flop synchronizer and is
+quasi-static. It reaches the pick at the second core_clk edge after the hclk
+edge that ends the write's data phase, or at the third where the
+synchronizer's first stage resolves late, so a load on the port in an
+earlier cycle is treated by the old setting. The new setting holds at most 2
+hclk plus 4 core_clk cycles after the write's data phase.
+
 ===========
 6 Registers
 ===========
@@ -476,6 +494,8 @@ Error while its source's handshake is busy    remembered and sent after it, so t
 
 Registers are 32 bits at word addresses and reset by hresetn. Table 10 gives the
 map. Addresses not listed read 0 and ignore writes, and bits not listed read 0.
+CORE_CTRL exists in the metal-only revision only, and its word is unmapped in
+the base and the ECO revision.
 
 ==========  ==========  ======  ===========  =================================================================
 Byte        Name        Access  Reset        Fields
@@ -485,6 +505,7 @@ Byte        Name        Access  Reset        Fields
 0x008       ERR_STATUS  W1C     0x0000_0000  [6:0] sticky error bits by source number (table 11)
 0x00C       ERR_IRQ_EN  RW      0x0000_0000  [6:0] bit i lets ERR_STATUS bit i raise status_irq
 0x010       SNAP_CTRL   W, RO   0x0000_0000  write [0] = 1 starts a snapshot, read [0] busy, [1] core in reset
+0x014       CORE_CTRL   RW      0x0000_0000  [0] EARLY_DIS, 1 turns the early pick off (section 5.8)
 0x020 + 4k  COUNT_k     RO      0x0000_0000  held copy of counter k (0 to 7) from the last snapshot
 ==========  ==========  ======  ===========  =================================================================
 
@@ -592,13 +613,15 @@ Reset       Effect
 core_rst_n  fe<g>_credit, lsu<g>_req_valid, lsu<g>_load_ready and the redirect and completion valids are low, and fe<g>_valid and lsu<g>_load_valid are ignored.
             Buffers, queues, pending loads, multiplier and MAU state and the counters clear. Ops in flight never complete.
             Register and scratchpad contents are undefined afterwards.
-            The hclk side keeps THREAD_EN, ERR_STATUS, ERR_IRQ_EN and the held copies, and AHB transfers work as usual.
+            The hclk side keeps THREAD_EN, ERR_STATUS, ERR_IRQ_EN, CORE_CTRL and the held copies, and AHB transfers work as usual.
             SNAP_CTRL bit 1 reads 1 from two or three hclk cycles after the core enters reset until as long after it leaves it.
             A snapshot started in reset completes at once with the held copies unchanged, and one in flight ends at once as in section 6.3.
             An error raised less than 6 hclk cycles before the reset may be lost.
             The enables seen by the pick read 0 in reset and follow THREAD_EN after edge 3, before any op can arrive.
+            EARLY_DIS seen by the pick reads 1 in reset and follows CORE_CTRL after edge 3, so a set bit holds across the reset.
 hresetn     Every register returns to its reset value, status_irq and hrdata are low, hreadyout stays high, and AHB transfers are ignored.
             THREAD_EN returns to 0xFF, so every thread that software had stopped runs again at most two core_clk cycles later.
+            CORE_CTRL returns to 0, so the early pick runs again within the time of section 5.8.
             The core keeps running and counting, and a snapshot in flight is abandoned.
             Errors raised during the reset set their bits once it ends. An error whose handshake was in flight when the reset began may set its bit again then.
 ==========  ================================================================================================================================================================================

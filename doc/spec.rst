@@ -1540,3 +1540,144 @@ the old word, so the store must take the write port's last write
 cycle writes the register then, with nothing pending and no veto, and no
 other case did so. Sign-off's mutation run on the ECO sources with this
 case catches the mutant in the hazards run.
+
+=======================
+14 Metal-only revision
+=======================
+
+14.1 Function
+-------------
+
+The metal-only revision adds one register bit, EARLY_DIS, which turns the
+ECO's early pick off, so that software can fall back to the base's
+load-to-address time if the bypass is ever in doubt. The revision is built
+from the routed ECO revision with spare cells of the base, by a change of
+wires and vias alone. Its RTL and testbench change is a second patch,
+eco/nosing_exu_metal.patch, which is applied to the ECO revision's patched
+copy of the sources. Everything that this section does not name is the ECO
+revision's.
+
+Table 37 gives the function. The register, its crossing and its timing at the
+ports are specified in the Nosing-EXU Interface, sections 5.8 and 6.1.
+
+==============  ==============================================================================
+Item            Definition
+==============  ==============================================================================
+Register        CORE_CTRL at byte 0x014, RW, reset to 0x0000_0000 by hresetn and kept
+                through core_rst_n
+Field           [0] EARLY_DIS. Other bits read 0 and ignore writes
+Effect          while the pick sees EARLY_DIS set, no early pick fires in either group,
+                loads wake their dependents as in the base, and load-to-address takes
+                three cycles. An early op that fired before the bit arrived commits in the
+                next cycle as usual
+Crossing        one two-flop synchronizer into core_clk, quasi-static, as the thread enables
+Latency         at most 2 hclk plus 4 core_clk cycles after the write's data phase
+Figures         the workload run prints FIGURE load_to_address_cycles (2, EARLY_DIS clear)
+                and FIGURE load_to_address_disabled_cycles (3, EARLY_DIS set)
+==============  ==============================================================================
+
+The bit is written at the end of the data phase and reaches the pick two or
+three core_clk edges later (Nosing-EXU Interface, section 5.8), well within
+the latency of Table 37.
+
+14.2 Logic
+----------
+
+Table 38 gives the added logic. CORE_CTRL is written as the block's other
+registers are, from a write decode registered in the address phase and the
+data of the data phase, and is read at its next value, so a read right after
+a write returns the written bit. A decode taken straight from the address
+phase would take the data of the transfer before it (Nosing-EXU Design
+Review, MR-3).
+
+=========================  =========  ==========================================================
+Item                       Clock      Function
+=========================  =========  ==========================================================
+write_core_control         hclk       write decode of word 0x014 with hsize 2, registered in the
+                                      address phase, cleared by hresetn
+stored_early_disable       hclk       EARLY_DIS, loaded from hwdata[0] in the data phase,
+                                      cleared by hresetn
+u_early_disable_sync       core_clk   two-flop synchronizer (first stage
+                                      u_ahb_regs.u_early_disable_sync.stage1), set by the
+                                      core's synchronized reset
+early_allow_open           core_clk   one kept gate a group, early_allow_q and not EARLY_DIS,
+                                      which the eligibility reads in place of early_allow_q
+=========================  =========  ==========================================================
+
+The bit enters the pick only at the output of each group's early_allow_q.
+The D input of that flop is the LSU port's view of the load-return buffer's
+room a cycle ahead, which lies on the load-return port's path, and it stays
+as the ECO revision has it. The gate's other input comes from a register and
+joins the eligibility beside the base pick's candidate, which arrives far
+later, so the gate costs no critical path. early_allow_open is a kept net, so
+synthesis leaves the gate as a point that the revision's patch can bind to a
+spare cell. The commit register is not gated, so an early op that fired in
+the cycle before the bit arrives still commits. The assertion
+early_off_no_fire checks in every testbench run that no early op fires and
+no R-stage gate opens for one while the pick sees the bit set. The change
+adds four flops: the decode, the bit and the two synchronizer stages.
+
+14.3 Resets
+-----------
+
+Table 39 gives what each reset does to CORE_CTRL and the early pick when it
+is asserted alone.
+
+==========  ===================================================================================
+Reset       Effect
+==========  ===================================================================================
+hresetn     CORE_CTRL returns to 0, and a write offered during the reset is ignored. The
+            core keeps running, and its early pick runs again within the latency of
+            Table 37, so software writes CORE_CTRL again after an hresetn, as it does
+            THREAD_EN
+core_rst_n  CORE_CTRL keeps its value, and AHB transfers work as usual. The synchronizer
+            is set in the reset, so the pick sees EARLY_DIS set until the stored bit has
+            crossed, after edge 3 of the Nosing-EXU Interface, section 8, before any op
+            can arrive. A set bit therefore holds across the reset
+==========  ===================================================================================
+
+14.4 Testbench
+--------------
+
+The revision's testbench is part of its patch and adds the cases of Table 40
+to existing runs of Table 33, so the bench keeps 12 runs. Every other check
+of the ECO's testbench stands, and CORE_CTRL is read back against the bench's
+own record of it at the end of every run.
+
+=================================  ============  ======================================================================
+Case                               Run           Expected outcome
+=================================  ============  ======================================================================
+EARLY_DIS set and cleared          hazards       a single return under a waiting store, or load, in each group gives
+                                                 three cycles from load data to address with the bit set and two once
+                                                 it is cleared
+Figures                            workload      load_to_address_cycles 2 with the bit clear and
+                                                 load_to_address_disabled_cycles 3 with it set
+Write around an early pick         hazards       the write is posted 3 to 9 cycles before the fire cycle, setting and
+                                                 clearing the bit in turn, in three sweeps a core cycle apart, in both
+                                                 groups. The store is taken once with the address from its load, and
+                                                 load-to-address is that of the old value where the second core_clk
+                                                 edge after the data phase opens a cycle after the fire cycle, and
+                                                 that of the new value where the third opens the fire cycle or an
+                                                 earlier one. The sweeps must bring the new value into the fire cycle
+                                                 and into the commit cycle, both ways, in each group
+Back-to-back writes (MR-3)         enables       at each of the eight enable changes under load, THREAD_EN and
+                                                 CORE_CTRL are written back to back with different values of bit 0,
+                                                 in alternating order, then the second register is read at once and
+                                                 the first after it, and both return their written values
+hresetn alone                      reset_ahb     the bit is set and load-to-address is three before the reset; a write
+                                                 of 1 offered during the reset is ignored, CORE_CTRL reads 0 in the
+                                                 second cycle after it (the first takes ERR_IRQ_EN), and the early pick
+                                                 is back afterwards (two cycles)
+core_rst_n alone                   reset_core    the bit is set before the reset in traffic, reads 1 in the reset and
+                                                 in the second hclk cycle after it (the first takes THREAD_EN), and
+                                                 load-to-address is three afterwards and two once the bit is cleared
+Byte write                         errors        a write of CORE_CTRL with hsize 0 is ignored
+=================================  ============  ======================================================================
+
+Each check was seen to fail once, on a copy of the revision's RTL with a fault
+put in: no gate on early_allow_q, no synchronizer, a write decode taken in the
+address phase, a read of the stored bit in place of the next one, a bit that
+hresetn leaves or that the core's reset clears, a write taken whatever hsize
+says, and a disable that also cancels the commit of an early op, which sends
+the op's request twice. With the gate removed, the assertion
+early_off_no_fire stops every run that sets the bit.

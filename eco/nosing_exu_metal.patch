@@ -189,7 +189,7 @@ index 5e61520..ae7c659 100644
      end
  
 diff --git a/tb/nosing_exu_tb.sv b/tb/nosing_exu_tb.sv
-index d527141..6a65762 100644
+index d527141..1340c9f 100644
 --- a/tb/nosing_exu_tb.sv
 +++ b/tb/nosing_exu_tb.sv
 @@ -18,6 +18,7 @@ module nosing_exu_tb;
@@ -472,7 +472,7 @@ index d527141..6a65762 100644
        env.fail($sformatf("%s: load to address %0d cycles, expected %s", name, cycles, bound));
      end
      $display("note: %s: load data taken in cycle %0d, dependent request in cycle %0d, load to address %0d cycles (%s)",
-@@ -1777,7 +1864,7 @@ module nosing_exu_tb;
+@@ -1777,16 +1864,18 @@ module nosing_exu_tb;
    endtask
  
    // a load returns into an empty buffer under its waiting store or load
@@ -481,17 +481,19 @@ index d527141..6a65762 100644
      int          lane;
      int          start;
      int          load_key;
-@@ -1786,7 +1873,8 @@ module nosing_exu_tb;
+     int          store_key;
+     int          keys [$];
++    string       suffix;
      string       name;
  
      lane = group * GROUP_THREADS;
 -    name = $sformatf("group %0d single return, dependent %s", group, dependent_load ? "load" : "store");
-+    name = $sformatf("group %0d single return, dependent %s%s", group, dependent_load ? "load" : "store",
-+                     disabled ? ", EARLY_DIS set" : "");
++    suffix = disabled ? ", EARLY_DIS set" : "";
++    name = $sformatf("group %0d single return, dependent %s%s", group, dependent_load ? "load" : "store", suffix);
      wait_quiescent(DRAIN_LIMIT, name);
      start = env.cycle + 8;
      env.add_op_at(lane, env.op_load(20, 1'b0, 1, 64'h0B00 + 64'(group * 16 + dependent_load * 8)), start);
-@@ -1801,7 +1889,7 @@ module nosing_exu_tb;
+@@ -1801,7 +1890,7 @@ module nosing_exu_tb;
      store_key = planned_key(lane, start + 1, name);
      if (load_key >= 0 && store_key >= 0) begin
        keys = '{load_key};
@@ -500,7 +502,7 @@ index d527141..6a65762 100644
      end
    endtask
  
-@@ -2458,6 +2546,189 @@ module nosing_exu_tb;
+@@ -2458,6 +2547,191 @@ module nosing_exu_tb;
               queued[2], env.request_cycle_of[early_key], env.request_cycle_of[other_key]);
    endtask
  
@@ -575,6 +577,7 @@ index d527141..6a65762 100644
 +    int    in_fire [2];
 +    int    in_commit [2];
 +    bit    value;
++    string setting;
 +    string name;
 +
 +    lane = group * GROUP_THREADS;
@@ -584,8 +587,9 @@ index d527141..6a65762 100644
 +      value = (i % 2 == 0);
 +      lead = LANDING_FIRST + (i / 2) % (LANDING_LAST - LANDING_FIRST + 1);
 +      shift = (i / 2) / (LANDING_LAST - LANDING_FIRST + 1);
-+      name = $sformatf("group %0d EARLY_DIS %s, written from %0d cycles before the fire cycle", group,
-+                       value ? "set" : "cleared", lead);
++      setting = value ? "set" : "cleared";
++      name = $sformatf("group %0d EARLY_DIS %s, written from %0d cycles before the fire cycle", group, setting,
++                       lead);
 +      wait_quiescent(DRAIN_LIMIT, name);
 +      start = env.cycle + 8 + shift;
 +      fire = start + FIRE_DELAY;
@@ -690,7 +694,7 @@ index d527141..6a65762 100644
    task automatic load_bypass_phase();
      env.ready_percent = 100;
      env.return_percent = 100;
-@@ -2484,6 +2755,18 @@ module nosing_exu_tb;
+@@ -2484,6 +2758,18 @@ module nosing_exu_tb;
        end
        bypass_last_credit(g);
      end
@@ -709,7 +713,7 @@ index d527141..6a65762 100644
      env.fixed_delay = -1;
    endtask
  
-@@ -2806,6 +3089,7 @@ module nosing_exu_tb;
+@@ -2806,6 +3092,7 @@ module nosing_exu_tb;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      irq_enable = '0;
