@@ -417,7 +417,8 @@ function, the fix or the reason for none, and the test that covers it.
        enable changes under load, THREAD_EN and CORE_CTRL written back to
        back with different values of bit 0, in alternating order, each
        register read right after its write or the other one's
-     - pass in the bench check of the metal-only sign-off configuration;
+     - pass in the bench check of the metal-only sign-off configuration
+       and in the four-state simulator;
        fails on a copy with the decode taken in the address phase, and on
        one that reads the stored bit
    * - hresetn alone
@@ -432,7 +433,8 @@ function, the fix or the reason for none, and the test that covers it.
        pick measured) and reset_core (bit set, core_rst_n alone in
        traffic, CORE_CTRL read in and after the reset and the early pick
        measured)
-     - pass in the bench check of the metal-only sign-off configuration;
+     - pass in the bench check of the metal-only sign-off configuration
+       and in the four-state simulator;
        fails on a copy whose bit the hresetn leaves, and on one whose bit
        the core's reset clears
    * - D input of early_allow_q
@@ -448,6 +450,6 @@ function, the fix or the reason for none, and the test that covers it.
        fire cycle and in the commit cycle of an early pick), and the
        assertion early_off_no_fire in every run
      - the function passes in the bench check of the metal-only sign-off
-       configuration and fails on copies without the gate, without the
+       configuration and in the four-state simulator, and fails on copies without the gate, without the
        synchronizer or with the commit gated; the timing of the layout is
        not yet run

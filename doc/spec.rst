@@ -1674,10 +1674,12 @@ core_rst_n alone                   reset_core    the bit is set before the reset
 Byte write                         errors        a write of CORE_CTRL with hsize 0 is ignored
 =================================  ============  ======================================================================
 
-Each check was seen to fail once, on a copy of the revision's RTL with a fault
-put in: no gate on early_allow_q, no synchronizer, a write decode taken in the
-address phase, a read of the stored bit in place of the next one, a bit that
-hresetn leaves or that the core's reset clears, a write taken whatever hsize
-says, and a disable that also cancels the commit of an early op, which sends
-the op's request twice. With the gate removed, the assertion
-early_off_no_fire stops every run that sets the bit.
+All 12 runs pass on the revision's RTL in the bench check of its sign-off
+configuration and in the four-state simulator, with both figures as Table 37
+gives them. Each check was seen to fail once, on a copy of the revision's
+RTL with a fault put in: no gate on early_allow_q, no synchronizer, a write
+decode taken in the address phase, a read of the stored bit in place of the
+next one, a bit that hresetn leaves or that the core's reset clears, a write
+taken whatever hsize says, and a disable that also cancels the commit of an
+early op, which sends the op's request twice. With the gate removed, the
+assertion early_off_no_fire stops the hazards, workload and both reset runs.
