@@ -189,7 +189,7 @@ index 5e61520..ae7c659 100644
      end
  
 diff --git a/tb/nosing_exu_tb.sv b/tb/nosing_exu_tb.sv
-index d527141..1340c9f 100644
+index 016fe8e..0242e7b 100644
 --- a/tb/nosing_exu_tb.sv
 +++ b/tb/nosing_exu_tb.sv
 @@ -18,6 +18,7 @@ module nosing_exu_tb;
@@ -502,7 +502,7 @@ index d527141..1340c9f 100644
      end
    endtask
  
-@@ -2458,6 +2547,191 @@ module nosing_exu_tb;
+@@ -2513,6 +2602,191 @@ module nosing_exu_tb;
               queued[2], env.request_cycle_of[early_key], env.request_cycle_of[other_key]);
    endtask
  
@@ -694,7 +694,7 @@ index d527141..1340c9f 100644
    task automatic load_bypass_phase();
      env.ready_percent = 100;
      env.return_percent = 100;
-@@ -2484,6 +2758,18 @@ module nosing_exu_tb;
+@@ -2544,6 +2818,18 @@ module nosing_exu_tb;
        end
        bypass_last_credit(g);
      end
@@ -713,7 +713,7 @@ index d527141..1340c9f 100644
      env.fixed_delay = -1;
    endtask
  
-@@ -2806,6 +3092,7 @@ module nosing_exu_tb;
+@@ -2866,6 +3152,7 @@ module nosing_exu_tb;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      irq_enable = '0;
