@@ -372,6 +372,12 @@ close $chains_out
 estimate_parasitics -placement
 tee -quiet -variable text {report_worst_slack -max -digits 1}
 set placed_wns [lindex $text end]
+
+# The rerouted nets of the patch come out longer than the placement's
+# estimate: on the base with spare cells the worst path through the patch
+# lost 7.5 ps from repair to route (-3.8 to -11.3 ps). Both rounds of repair
+# therefore aim at a margin.
+set eco_setup_margin 25
 puts "eco: setup worst slack after placement: $placed_wns ps"
 report_checks -path_delay max -through [get_nets eco.*] -format full_clock_expanded -digits 1 \
   > $report_dir/eco_placed_paths.rpt
@@ -384,7 +390,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -395,7 +401,7 @@ foreach inst $held {
 # one counts against the 1% of the specification.
 estimate_parasitics -placement
 set on_patch [dict create]
-foreach path [find_timing_paths -path_delay max -through [get_nets eco.*] -slack_max 0 \
+foreach path [find_timing_paths -path_delay max -through [get_nets eco.*] -slack_max $eco_setup_margin \
                 -group_path_count 2000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin_name [string map {\\ {}} [get_full_name [get_property $point pin]]]
@@ -415,7 +421,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $on_patch] cells on failing paths through the patch may be sized"
-repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -setup_margin $eco_setup_margin
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -495,6 +502,70 @@ if {[file exists $report_dir/5_route_drc.rpt]} {
 global_connect
 
 # ============================================================================
+# Post-route round
+# ============================================================================
+# With the routed wires extracted, the cells of each failing path through
+# the patch move to the next faster threshold voltage. The flavours share
+# one layout, so nothing moves and no wire is routed again. On the base
+# with spare cells one path through the new operand-A select came out
+# 21 ps worse than its placed estimate.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/5_route.spef
+read_spef  $::env(FLOW_BUILD)/5_route.spef
+tee -quiet -variable text {report_worst_slack -max -digits 1}
+set routed_wns [lindex $text end]
+puts "eco: setup worst slack after routing: $routed_wns ps"
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -through [get_nets eco.*] -slack_max 0 \
+               -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin instance] eq ""} {
+        continue
+      }
+      set inst [$block findInst [eco_name [get_full_name [get_property $pin instance]]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(SDF|ICG|DFF|TIE)} $master_name]} {
+        continue
+      }
+      set vt [string range $master_name [string last _ASAP7_75t_ $master_name] end]
+      set next [lindex $faster [expr {[lsearch -exact $faster $vt] + 1}]]
+      if {$next eq "" || $next eq $vt} {
+        continue
+      }
+      set master [$db findMaster [string map [list $vt $next] $master_name]]
+      if {$master ne "NULL" && [$inst swapMaster $master]} {
+        dict set swapped [$inst getName] 1
+        incr count
+      }
+    }
+  }
+  tee -quiet -variable text {report_worst_slack -max -digits 1}
+  puts "eco: post-route round $round: $count cells to a faster Vt, setup worst slack [lindex $text end] ps"
+  if {$count == 0} {
+    break
+  }
+}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set vt_swaps [dict size $swapped]
+
+# ============================================================================
 # Figures
 # ============================================================================
 set moved 0
@@ -517,6 +588,7 @@ foreach {key value} [list \
     readers_moved    $moved_readers \
     cells_moved      $moved \
     cells_resized    $resized \
+    vt_swaps         $vt_swaps \
     cells_removed    $removed \
     nets_rerouted    $rerouted \
     router_violations $drc_count] {
@@ -527,10 +599,7 @@ close $figures
 flow_gates
 write_db $::env(FLOW_BUILD)/5_route.odb
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/5_route.spef
-read_spef  $::env(FLOW_BUILD)/5_route.spef
 set stage 5_route
 set stage_figures [list router_violations $drc_count cells_moved $moved \
-  placed_wns_ps $placed_wns repaired_wns_ps $repaired_wns]
+  placed_wns_ps $placed_wns repaired_wns_ps $repaired_wns routed_wns_ps $routed_wns vt_swaps $vt_swaps]
 source [file dirname [info script]]/stage_report.tcl

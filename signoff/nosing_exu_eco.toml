@@ -34,10 +34,10 @@ reason = "the ECO's four flops join existing clock leaves, which adds them as si
 figure = "bench_load_to_address_cycles"
 max    = 2
 
-# 1% of the base's 57,445 placed cells (signoff-7)
+# 1% of the base's 57,561 placed cells (signoff-9)
 [[goal]]
 figure = "cells_moved"
-max    = 574
+max    = 575
 
 # ============================================================================
 # Modes

@@ -38,6 +38,23 @@ figure = "bench_load_to_address_disabled_cycles"
 min    = 3
 max    = 3
 
+# a change of wires and vias alone
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 # ============================================================================
 # Modes
 # ============================================================================
