@@ -388,10 +388,10 @@ the reason for none, and the test or run that covers it.
 Review of the spare cells and the metal-only revision
 =====================================================
 
-The spare cells of the base and the metal-only revision (Nosing-EXU
-Specification, section 14) were reviewed against the requirements, the plan
-and the built ECO revision. Table 4 gives each finding on the revision's
-function, the fix or the reason for none, and the test that covers it.
+The spare cells of the base (Nosing-EXU Specification, section 10.9) and the
+metal-only revision (section 14) were reviewed against the requirements, the
+plan and the built ECO revision. Table 4 gives each finding, the fix or the
+reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +403,47 @@ function, the fix or the reason for none, and the test that covers it.
      - Fix or reason
      - Covered by
      - Result
+   * - MR-1 Spare flops stop the ECO script and the equivalence jobs
+     - A clean build of the base with spare scan flops (data tied low) gives
+       a routed netlist whose spare flops have no twin in the ECO
+       revision's synthesized netlist. The ECO script stops on a base
+       register missing from the new netlist, so neither the ECO revision
+       nor the metal-only revision can be rebuilt, and both equivalence
+       jobs refuse registers that nothing reads with scan shift off.
+     - serious
+     - Every spare is named spare\_. The ECO script leaves those cells out
+       of the base's registers and of the nets that a patch may reuse,
+       lets the scan links that they drove run free, and never takes a
+       spare flop as a new flop's scan neighbour. The equivalence jobs take
+       unused spares off the candidate's copy, with the reason in their job
+       files, and an unused spare flop stays there as a buffer on its chain.
+     - the placed netlist's proof (``make equivalence``) on route-11, both
+       ECO proofs (``make eco-equivalence``) on eco-10, the metal-only
+       revision's proofs, and a rebuild of all three revisions from a clean
+       checkout (``make signoff``)
+     - placed netlist equivalent with 364 unused spares taken off; both ECO
+       proofs pass on eco-10. The ECO script first stopped on a hold buffer
+       whose driver was a dropped spare flop, which is now fixed
+   * - MR-2 The spares' ties meet the tie repair, and the spares break the
+       utilization band
+     - The islands exist before the scan stitch, so the tie repair of the
+       place stage meets their TIELO loads and stops on a dont_touch spare.
+       Left free, every tied pin takes a tie of its own, and with about 55
+       islands the placed utilization reaches about 54.7% against the
+       floorplan check's 54.5% top. Islands that are not fixed are moved by
+       the timing-driven placement, so the grid is lost.
+     - serious
+     - The islands are fixed (FIRM) right after the first global placement.
+       Each island ties its gates to one TIELO and one TIEHI of its own on
+       dont_touch nets, 28 islands and 364 cells in all. The floorplan
+       check counts them in the utilization, raises the band's top by their
+       area with the reason written, and fails on an island off its grid.
+     - the place stage of route-11 and ``make check-floorplan`` and
+       ``make check-floorplan-fails`` (island 05 moved by 20 um)
+     - place stage passes with the spares. Utilization 54.57% against a top
+       of 54.71% (54.5% and 0.21% of spares), every island on its grid
+       point; the bad copy fails with each cell of island 05 off its grid
+       point
    * - MR-3 A single flop for CORE_CTRL takes the wrong data
      - The register block registers each write decode in the address phase
        and writes in the data phase. With one flop decoding 0x014, a

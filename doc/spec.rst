@@ -1117,7 +1117,9 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
 
 * The patched copy is synthesized by the base's synthesis script.
 * ``scripts/eco_patch.py`` compares the routed base netlist with the ECO
-  netlist. Registers, macros, ports and the ECO points (below) keep their
+  netlist. Spare cells (section 10.9) are left out of the base netlist, so
+  that they are neither registers that must stay nor nets that a patch may
+  reuse. Registers, macros, ports and the ECO points (below) keep their
   names, and registers whose cell name differs only in the ending that
   synthesis chose are paired by name. Both netlists are simulated on 65,536
   random vectors, the base with the ECO's values on its kept nets, so that it
@@ -1137,9 +1139,14 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
   flops), places them by their nets and legalizes them with every other base
   cell locked, repairs the new logic, then sizes base cells on failing paths
   through the patch without adding or removing buffers, and routes the
-  touched nets incrementally. A new flop joins the clock leaf of the nearest
+  touched nets incrementally. Both repairs aim at 25 ps of setup slack,
+  because the rerouted nets of the patch come out longer than the
+  placement's estimate. With the routed wires extracted, each path through
+  the patch that still fails has its cells moved to the next faster Vt,
+  which changes no place and no wire (run record Spare cells in the base). A new flop joins the clock leaf of the nearest
   flop clocked by the same port or clock gate and enters the scan chain just
-  before that flop, a flop that no other new flop precedes. Every cell and net
+  before that flop, a flop that no other new flop precedes and that is no
+  spare. Every cell and net
   that the ECO adds is named eco. and the name from the ECO netlist, with its
   brackets escaped as the database keeps the netlist's own names; the new net
   of a changed point takes the point's name, and the base net behind it
