@@ -1143,14 +1143,16 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
   because the rerouted nets of the patch come out longer than the
   placement's estimate. With the routed wires extracted, each path through
   the patch that still fails has its cells moved to the next faster Vt,
-  which changes no place and no wire (run record Spare cells in the base). A new flop joins the clock leaf of the nearest
-  flop clocked by the same port or clock gate and enters the scan chain just
-  before that flop, a flop that no other new flop precedes and that is no
-  spare. Every cell and net
-  that the ECO adds is named eco. and the name from the ECO netlist, with its
-  brackets escaped as the database keeps the netlist's own names; the new net
-  of a changed point takes the point's name, and the base net behind it
-  becomes eco.base. and its name.
+  which changes no place and no wire (run record Spare cells in the base).
+  A new flop joins the clock leaf of the nearest flop clocked by the same
+  port or clock gate and enters the scan chain just before that flop, a flop that no other new flop precedes and that is no
+  spare. Every cell that the ECO adds, and every net with a name that
+  synthesis generated, is named eco. and the name from the ECO netlist, with
+  its brackets escaped as the database keeps the netlist's own names. A new
+  net that synthesis named from the RTL keeps that name, so that a later fix
+  finds it (early_allow, section 14). The new net of a changed point takes
+  the point's name, and the base net behind it becomes eco.base. and its
+  name.
 * The finish stage of the flow fills, writes the views and the GDS, and the
   abstract follows.
 * The ECO netlist is proved equal to the patched RTL, and the final netlist

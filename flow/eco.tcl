@@ -81,12 +81,25 @@ proc eco_net {reference reader} {
     }
     return $net
   }
-  set net [$block findNet [eco_name "eco.$name"]]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [eco_name "eco.$name"]]
+  # A net that synthesis named from the RTL keeps its name where the base
+  # has no net of that name, so that a later fix finds it; generated names
+  # take the prefix eco.
+  global plain_nets
+  if {[dict exists $plain_nets $name]} {
+    return [dict get $plain_nets $name]
   }
-  return $net
+  set net [$block findNet [eco_name "eco.$name"]]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  if {![regexp {(^|\.)_(port)?[0-9]+_$} $name] && [$block findNet [eco_name $name]] eq "NULL"} {
+    set net [odb::dbNet_create $block [eco_name $name]]
+    dict set plain_nets $name $net
+    return $net
+  }
+  return [odb::dbNet_create $block [eco_name "eco.$name"]]
 }
+set plain_nets [dict create]
 
 proc eco_connect {inst pin net} {
   global touched_nets
