@@ -1150,7 +1150,7 @@ No tool computes a functional patch, so ``make eco`` does it in steps.
   synthesis generated, is named eco. and the name from the ECO netlist, with
   its brackets escaped as the database keeps the netlist's own names. A new
   net that synthesis named from the RTL keeps that name, so that a later fix
-  finds it (early_allow, section 14). The new net of a changed point takes
+  finds it (early_eligible, section 14). The new net of a changed point takes
   the point's name, and the base net behind it becomes eco.base. and its
   name.
 * The finish stage of the flow fills, writes the views and the GDS, and the

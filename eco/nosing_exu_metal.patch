@@ -102,7 +102,7 @@ index 72f888c..3c4726c 100644
    // Error events into hclk
    // --------------------------------------------------------------------------
 diff --git a/rtl/exu_pick.sv b/rtl/exu_pick.sv
-index 965d717..57c2d15 100644
+index d7c35ed..7c94b24 100644
 --- a/rtl/exu_pick.sv
 +++ b/rtl/exu_pick.sv
 @@ -19,6 +19,7 @@ module exu_pick
@@ -113,7 +113,7 @@ index 965d717..57c2d15 100644
  
    // load-return buffer heads
    input  logic [1:0]                      lhead_next_valid,
-@@ -627,7 +628,13 @@ module exu_pick
+@@ -625,7 +626,13 @@ module exu_pick
      assign credit_left  = ~early_commit_q | (|credit_q[2:1]);
      assign entry_left   = ~commit_load;
      assign head_leaving = ~lh_valid_q | wakeup_select_q | cs1_load | lhead_drop[g];
@@ -128,7 +128,7 @@ index 965d717..57c2d15 100644
  
      // A scheduled write that clears a pending integer register (multiply,
      // scratchpad read, or a load that claimed its slot ahead) keeps its
-@@ -701,6 +708,11 @@ module exu_pick
+@@ -699,6 +706,11 @@ module exu_pick
          lhead_next_valid[g] && (lhead_next_tag[g] == {1'b0, 2'(t), head_op[4*g+t][OP_RS1_HI:OP_RS1_LO]}));
      end
  
