@@ -58,3 +58,10 @@ eco-7 deferred commit on route-10,detailed route,58780,56.46,14.6,0.0,6.9,16 aft
 signoff-8 whole sign-off of route-10,sign-off,57349,55.90,42.7,0.0,6.3,0,0,22844,eco_deferred_commit.rst
 eco-signoff-5 whole sign-off of eco-7,sign-off,58780,56.46,23.8,0.0,6.3,0,0,22844,eco_deferred_commit.rst
 make-signoff-2 make signoff RELEASE=1 from a clean checkout of 2cf2dc7,sign-off of both revisions (release),58780,56.46,23.8,0.0,6.3,0,0,22844,release_1_1.rst
+route-11 base with 28 spare cell islands,detailed route,57561,56.04,29.1,0.0,6.5,0 (4 gcells over adjusted capacity),0,22844,spare_cells.rst
+signoff-9 whole sign-off of route-11,sign-off,57561,56.04,35.4,0.0,5.6,0,0,22844,spare_cells.rst
+eco-8 deferred commit on route-11,detailed route,59130,56.65,-11.3,-17.3,6.3,not read,0,22844,spare_cells.rst
+eco-9 eco-8 with a 25 ps repair margin at placement,detailed route,59289,56.70,-16.8,-16.8,6.4,not read,0,22844,spare_cells.rst
+eco-10 eco-9 with post-route Vt swaps on failing paths,detailed route,59289,56.70,5.9,0.0,6.4,0 (1 gcell over adjusted capacity),0,22844,spare_cells.rst
+eco-11 eco-10 with early_allow kept in the ECO RTL,detailed route,59081,56.62,-44.8,-698.0,6.2,not read,0,22844,spare_cells.rst
+eco-12 eco-10 with the ECO flow naming RTL-named nets plainly,detailed route,59289,56.70,5.9,0.0,6.4,0 (1 gcell over adjusted capacity),0,22844,spare_cells.rst

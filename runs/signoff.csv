@@ -6,20 +6,20 @@ nosing_exu,bench_fp_muls_per_cycle,0.5
 nosing_exu,bench_int_ops_per_cycle,2
 nosing_exu,bench_load_to_address_cycles,3
 nosing_exu,bench_multiply_passes,2
-nosing_exu,cell_area_um2,8411.97
+nosing_exu,cell_area_um2,8442.94
 nosing_exu,core_area_um2,22843.7
 nosing_exu,die_area_um2,23506.9
 nosing_exu,excepted_endpoints,1128
 nosing_exu,exceptions,8
 nosing_exu,fp_mul_rate_per_pass,1
-nosing_exu,hold_slack_ns,0.006302
+nosing_exu,hold_slack_ns,0.005565
 nosing_exu,max_delays_ns,1.176
 nosing_exu,period_ns,1.176
-nosing_exu,power_mw,135.724
-nosing_exu,setup_slack_ns,0.042651
+nosing_exu,power_mw,135.836
+nosing_exu,setup_slack_ns,0.035393
 nosing_exu,synth_cells,48389
-nosing_exu,timed_endpoints,45252
-nosing_exu,wire_length_um,479754
+nosing_exu,timed_endpoints,45364
+nosing_exu,wire_length_um,484780
 nosing_exu_eco,bench_branch_redirect_cycles,4
 nosing_exu_eco,bench_cycles,6595
 nosing_exu_eco,bench_fp_adds_per_cycle,1
