@@ -97,8 +97,10 @@ define eq_run
 	  status=$$?; grep -h 'Verdict' run.log || tail -5 run.log; exit $$status
 endef
 
-# eq_paired_run,FOLDER,NETLIST,SYNTHESIZED: NETLIST against the synthesized
-# netlist it was patched to match, register by register (the ECO)
+# eq_paired_run,FOLDER,NETLIST,SYNTHESIZED[,MAP]: NETLIST against the
+# synthesized netlist it was patched to match, register by register (the
+# ECO and the metal-only revision); MAP gives the spare flops that a fix
+# took the names of their registers
 define eq_paired_run
 	@echo "equivalence: $(2) against $(3), register by register"
 	@rm -rf $(1)
@@ -106,7 +108,7 @@ define eq_paired_run
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
 	  < $(3) > $(1)/in/ref.v
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
-	  --unused-spares < $(2) > $(1)/in/net.v
+	  --unused-spares $(addprefix --rename ,$(4)) < $(2) > $(1)/in/net.v
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBS))))|" \
 	    tools/eqcheck_paired.yaml > $(1)/job.yaml
