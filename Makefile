@@ -33,6 +33,7 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/views.mk
 
 synth: $(SYNTH_NETLIST)

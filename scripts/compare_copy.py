@@ -2,13 +2,15 @@
 # ============================================================================
 # compare_copy.py: netlist copy for an equivalence comparison
 # ============================================================================
-# usage: compare_copy.py TOP [--port NAME]... [--cell PATTERN]... [--unused-spares] < in.v > out.v
+# usage: compare_copy.py TOP [--port NAME]... [--cell PATTERN]... [--unused-spares] [--rename MAP]
+#                        < in.v > out.v
 # Each named output of module TOP leaves the port list and becomes a wire.
 # Instances of cells that match a pattern (such as taps, which have no
 # function) are removed. A port that is missing is an error. With
 # --unused-spares, spare cells (names spare_*) that nothing reads are
 # removed with their ties, and each unused spare flop becomes a buffer on
-# its scan chain.
+# its scan chain. Each instance named first on a line of MAP takes the
+# second name of that line, and a missing one is an error.
 
 import argparse
 import fnmatch
@@ -20,8 +22,28 @@ parser.add_argument("top")
 parser.add_argument("--port", action="append", default=[])
 parser.add_argument("--cell", action="append", default=[])
 parser.add_argument("--unused-spares", action="store_true")
+parser.add_argument("--rename")
 options = parser.parse_args()
 text = sys.stdin.read()
+
+# instances renamed
+renamed = 0
+if options.rename:
+    try:
+        lines = [line.split("#")[0].split() for line in open(options.rename)]
+    except OSError as error:
+        sys.exit(f"compare_copy.py: cannot read {options.rename}: {error}")
+    for fields in lines:
+        if not fields:
+            continue
+        if len(fields) != 2:
+            sys.exit(f"compare_copy.py: {options.rename}: a line holds {' '.join(fields)}, not two names")
+        old, new = (name.replace("\\", "") for name in fields)
+        pattern = re.compile(r'^([ \t]*\w+[ \t]+)(?:\\' + re.escape(old) + r' |' + re.escape(old) + r'\b)', re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + '\\' + new + ' ', text, count=1)
+        if count != 1:
+            sys.exit(f"compare_copy.py: no instance {old} to rename")
+        renamed += 1
 
 # cells without function
 removed = 0
@@ -108,4 +130,4 @@ for port in options.port:
 
 sys.stdout.write(text[:body_start] + body + text[body_end:])
 print(f"compare_copy.py: {len(options.port)} ports made internal, {removed} instances removed, "
-      f"{spares_removed} unused spare cells removed", file=sys.stderr)
+      f"{spares_removed} unused spare cells removed, {renamed} renamed", file=sys.stderr)

@@ -3,7 +3,7 @@
 # eco_patch.py: functional patch between two synthesized netlists
 # ============================================================================
 # usage: eco_patch.py ROUTED_BASE.v ECO.v --lib CELLS.lib[.gz] ... --lef CELLS.lef ...
-#                     --tcl PATCH.tcl --report REPORT.txt
+#                     --tcl PATCH.tcl --report REPORT.txt [--spares]
 #
 # Registers, clock gates, macros, ports and kept nets keep their names from
 # one synthesis to the next, but gates and nets are numbered afresh and
@@ -21,6 +21,11 @@
 # about a function, so such nets are never taken from the base. The result
 # is proved against the changed RTL after layout; a wrong match fails that
 # proof.
+#
+# With --spares the patch is then mapped onto the free spare cells of the
+# base (a metal-only revision): its gates onto the spare gate masters, each
+# pin of a spare on a patch net or a constant, and its flops onto the spare
+# scan flops. The mapped gates are proved equal to the computed ones.
 
 import argparse
 import concurrent.futures
@@ -30,6 +35,7 @@ import tempfile
 import threading
 import gzip
 import hashlib
+import itertools
 import re
 import sys
 
@@ -179,7 +185,9 @@ class Netlist:
         # link, through hold buffers at most) runs free, as scan pins are
         # not compared.
         self.free = set()
+        self.dropped = {}
         if drop:
+            self.dropped = {name: cell for name, cell in self.cells.items() if drop.match(name)}
             self.cells = {name: cell for name, cell in self.cells.items() if not drop.match(name)}
             driven = {net for master, conns in self.cells.values() for pin, net in conns.items()
                       if pins[master].get(pin) == "OUTPUT"}
@@ -591,6 +599,376 @@ def check_loops(base, new_cells, targets):
                 path.append(child)
 
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A spare gate of the base is free while its output is open, a spare flop
+# while its D input is on a spare tie.
+SPARE_SHARE = 0.5           # most of a master's free spares that one patch may take
+CUT_SIZE = 4
+CUTS_KEPT = 24
+
+
+def free_spares(base):
+    ties = {net for master, conns in base.dropped.values() if master.startswith("TIE")
+            for pin, net in conns.items() if base.pins[master].get(pin) == "OUTPUT"}
+    free = {}
+    for cell in sorted(base.dropped):
+        master, conns = base.dropped[cell]
+        if master.startswith("TIE"):
+            continue
+        if SEQUENTIAL.match(master):
+            taken = conns.get("D") not in ties
+        else:
+            taken = any(base.pins[master].get(pin) == "OUTPUT" for pin in conns)
+        if not taken:
+            free[master] = free.get(master, 0) + 1
+    return free
+
+
+class Graph:
+    """And-inverter graph of a patch; a literal is twice the node plus its
+    complement bit, node 0 is constant 0, and inputs are named by reference."""
+
+    def __init__(self):
+        self.fanins = [None]
+        self.names = {0: "const0"}
+        self.inputs = {}
+        self.table = {}
+
+    def input(self, reference):
+        if reference not in self.inputs:
+            self.inputs[reference] = len(self.fanins)
+            self.names[len(self.fanins)] = reference
+            self.fanins.append(None)
+        return 2 * self.inputs[reference]
+
+    def conjunction(self, first, second):
+        if first > second:
+            first, second = second, first
+        if first == 0 or first == second ^ 1:
+            return 0
+        if first == 1 or first == second:
+            return second
+        key = (first, second)
+        if key not in self.table:
+            self.table[key] = len(self.fanins)
+            self.fanins.append(key)
+        return 2 * self.table[key]
+
+    def sum_of(self, terms, literal_of):
+        if terms in ("0", "1"):
+            return int(terms)
+        result = 0
+        for term in terms:
+            product = 1
+            for name, negated in term:
+                product = self.conjunction(product, literal_of(name) ^ int(negated))
+            result = self.conjunction(result ^ 1, product ^ 1) ^ 1
+        return result
+
+
+def cell_literals(graph, cells, pins):
+    """Literal of every new net that a gate of cells drives."""
+    driver = {}
+    for cell, (master, conns) in cells.items():
+        for pin, reference in conns.items():
+            if pins[master].get(pin) == "OUTPUT":
+                driver[reference] = (cell, pin)
+    literal = {"const0": 0, "const1": 1}
+
+    def of(reference):
+        stack = [reference]
+        while stack:
+            current = stack[-1]
+            if current in literal:
+                stack.pop()
+                continue
+            if current not in driver:
+                literal[current] = graph.input(current)
+                stack.pop()
+                continue
+            cell, pin = driver[current]
+            master, conns = cells[cell]
+            pending = [conns[name] for term in ([] if sums[(master, pin)] in ("0", "1") else sums[(master, pin)])
+                       for name, _ in term if conns[name] not in literal]
+            if pending:
+                stack.extend(pending)
+                continue
+            literal[current] = graph.sum_of(sums[(master, pin)], lambda name: literal[conns[name]])
+            stack.pop()
+        return literal[reference]
+
+    return of
+
+
+def spare_matches(free, pins, weights):
+    """For each input count up to CUT_SIZE and truth table, the cheapest spare
+    gate with each pin on an input or a constant: cost, master, pin sources."""
+    total = sum(count for master, count in free.items() if not SEQUENTIAL.match(master))
+    gates = []
+    for master, count in sorted(free.items()):
+        if SEQUENTIAL.match(master) or BUFFERS.match(cell_class(master)):
+            continue
+        outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
+        inputs = sorted(pin for pin, direction in pins[master].items() if direction == "INPUT")
+        if len(outputs) != 1 or (master, outputs[0]) not in sums or len(inputs) > CUT_SIZE:
+            continue
+        # scarce masters cost more, and of two equal covers the one with
+        # fewer pins is taken
+        cost = (1.0 + total / len([m for m in free if not SEQUENTIAL.match(m)]) / count) * weights[master] \
+            + 0.05 * len(inputs)
+        gates.append((cost, master, outputs[0], inputs))
+    matches = {}
+    for size in range(1, CUT_SIZE + 1):
+        mask = (1 << (1 << size)) - 1
+        projections = [sum(1 << row for row in range(1 << size) if (row >> leaf) & 1) for leaf in range(size)]
+        for cost, master, output, inputs in gates:
+            choices = list(range(size)) + ["const0", "const1"]
+            for assignment in itertools.product(choices, repeat=len(inputs)):
+                values = {pin: (projections[source] if isinstance(source, int) else
+                                (mask if source == "const1" else 0))
+                          for pin, source in zip(inputs, assignment)}
+                terms = sums[(master, output)]
+                if terms in ("0", "1"):
+                    continue
+                table = 0
+                for term in terms:
+                    product = mask
+                    for name, negated in term:
+                        product &= (values[name] ^ mask) if negated else values[name]
+                    table |= product
+                key = (size, table)
+                if key not in matches or cost < matches[key][0]:
+                    matches[key] = (cost, master, dict(zip(inputs, assignment)), output)
+    if (1, 1) not in matches:
+        fail("the spares hold no gate that inverts")
+    return matches, matches[(1, 1)]
+
+
+def map_patch(graph, outputs, matches, inverter, references=None):
+    """Cut-based cover of the graph's outputs by spare gates, each node in
+    either phase. Costs are shared among a node's readers: the graph's own
+    fan-out, or the readers of an earlier cover."""
+    fanout = [0] * len(graph.fanins)
+    for node, fanins in enumerate(graph.fanins):
+        if fanins:
+            for literal in fanins:
+                fanout[literal >> 1] += 1
+    for literal in outputs.values():
+        fanout[literal >> 1] += 1
+    if references is not None:
+        fanout = [max(1, references.get(node, 0)) for node in range(len(graph.fanins))]
+
+    cuts = {}
+    best = {}
+    inverter_cost = inverter[0]
+    for node, fanins in enumerate(graph.fanins):
+        if fanins is None:
+            cuts[node] = [(node,)]
+            best[(node, 0)] = (0.0, None)
+            best[(node, 1)] = (0.0 if node == 0 else inverter_cost, ("invert",))
+            continue
+        found = {(node,)}
+        for first in cuts[fanins[0] >> 1]:
+            for second in cuts[fanins[1] >> 1]:
+                merged = tuple(sorted(set(first) | set(second)))
+                if len(merged) <= CUT_SIZE:
+                    found.add(merged)
+        cuts[node] = sorted(found, key=lambda cut: (len(cut), cut))[:CUTS_KEPT]
+
+        direct = {0: (float("inf"), None), 1: (float("inf"), None)}
+        for cut in cuts[node]:
+            if cut == (node,):
+                continue
+            size = len(cut)
+            mask = (1 << (1 << size)) - 1
+            table = truth_table(graph, node, cut)
+            for flips in range(1 << size):
+                flipped = 0
+                for row in range(1 << size):
+                    if (table >> (row ^ flips)) & 1:
+                        flipped |= 1 << row
+                for phase in (0, 1):
+                    match = matches.get((size, flipped ^ (mask if phase else 0)))
+                    if match is None:
+                        continue
+                    cost = match[0]
+                    for source in set(match[2].values()):
+                        if isinstance(source, int):
+                            leaf, leaf_phase = cut[source], (flips >> source) & 1
+                            cost += best[(leaf, leaf_phase)][0] / max(1, fanout[leaf])
+                    if cost < direct[phase][0]:
+                        direct[phase] = (cost, ("gate", match, cut, flips))
+        for phase in (0, 1):
+            through = direct[1 - phase][0] + inverter_cost
+            best[(node, phase)] = direct[phase] if direct[phase][0] <= through else (through, ("invert",))
+
+    cells = {}
+    net_of = {}
+    claims = {}
+    for reference, literal in sorted(outputs.items()):
+        claims.setdefault((literal >> 1, literal & 1), reference)
+    used = {}
+
+    def build(node, phase):
+        stack = [(node, phase)]
+        while stack:
+            key = stack[-1]
+            if key in net_of:
+                stack.pop()
+                continue
+            current, current_phase = key
+            if current == 0:
+                net_of[key] = "const1" if current_phase else "const0"
+                stack.pop()
+                continue
+            if graph.fanins[current] is None and current_phase == 0:
+                net_of[key] = graph.names[current]
+                stack.pop()
+                continue
+            choice = best[key][1]
+            if choice[0] == "invert":
+                needed = [(current, 1 - current_phase)]
+            else:
+                _, match, cut, flips = choice
+                needed = [(cut[source], (flips >> source) & 1) for source in set(match[2].values())
+                          if isinstance(source, int)]
+            pending = [item for item in needed if item not in net_of]
+            if pending:
+                stack.extend(pending)
+                continue
+            name = f"mapped_{len(cells)}"
+            output = claims.get(key, f"new:{name}")
+            if choice[0] == "invert":
+                match, sources = inverter, [(current, 1 - current_phase)]
+            else:
+                _, match, cut, flips = choice
+                sources = [(cut[index], (flips >> index) & 1) for index in range(len(cut))]
+            connections = {pin: (net_of[sources[source]] if isinstance(source, int) else source)
+                           for pin, source in match[2].items()}
+            for item in needed:
+                used[item[0]] = used.get(item[0], 0) + 1
+            cells[name] = (match[1], dict(connections, **{match[3]: output}))
+            net_of[key] = output
+            stack.pop()
+
+    aliases = {}
+    for reference, literal in sorted(outputs.items()):
+        build(literal >> 1, literal & 1)
+        used[literal >> 1] = used.get(literal >> 1, 0) + 1
+        aliases[reference] = net_of[(literal >> 1, literal & 1)]
+    return cells, aliases, used
+
+
+def map_onto_spares(cells, outputs, free, pins):
+    """Cover of the patch's gates by free spare gates that takes no master
+    beyond its share, with the fewest gates. A master over its share costs
+    more in the next round."""
+    graph = Graph()
+    literal_of = cell_literals(graph, cells, pins)
+    output_literals = {reference: literal_of(reference) for reference in sorted(outputs)
+                       if reference.startswith("new:")}
+    weights = {master: 1.0 for master in free}
+    covers = []
+    for _ in range(8):
+        matches, inverter = spare_matches(free, pins, weights)
+        references = None
+        for _ in range(2):
+            mapped, aliases, references = map_patch(graph, output_literals, matches, inverter, references)
+            usage = {}
+            for master, _ in mapped.values():
+                usage[master] = usage.get(master, 0) + 1
+            worst = max([count / free[master] for master, count in usage.items()] or [0.0])
+            covers.append((worst > SPARE_SHARE, len(mapped), worst, len(covers), mapped, aliases))
+        if not covers[-1][0] and not covers[-2][0]:
+            break
+        for master, count in usage.items():
+            if count > SPARE_SHARE * free[master]:
+                weights[master] *= 1.0 + count / free[master] / SPARE_SHARE
+    return min(covers)[4:]
+
+
+def truth_table(graph, node, cut):
+    size = len(cut)
+    mask = (1 << (1 << size)) - 1
+    values = {leaf: sum(1 << row for row in range(1 << size) if (row >> index) & 1)
+              for index, leaf in enumerate(cut)}
+    stack = [node]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        if current == 0:
+            values[0] = 0
+            stack.pop()
+            continue
+        fanins = graph.fanins[current]
+        if fanins is None:
+            fail(f"cut {cut} of node {node} misses input {graph.names[current]}")
+        pending = [literal >> 1 for literal in fanins if literal >> 1 not in values]
+        if pending:
+            stack.extend(pending)
+            continue
+        first, second = ((values[literal >> 1] ^ (mask if literal & 1 else 0)) for literal in fanins)
+        values[current] = first & second
+        stack.pop()
+    return values[node]
+
+
+def prove_mapping(solver, pins, original, mapped, aliases):
+    """The mapped gates give every output of the patch the function of the
+    computed gates, for every value of the nets they read."""
+    graph = Graph()
+    original_of = cell_literals(graph, original, pins)
+    mapped_of = cell_literals(graph, mapped, pins)
+    pairs = [(original_of(reference), mapped_of(alias)) for reference, alias in sorted(aliases.items())]
+    variables = {}
+    clauses = []
+
+    def variable(node):
+        if node not in variables:
+            variables[node] = len(variables) + 1
+        return variables[node]
+
+    def literal(value):
+        return -variable(value >> 1) if value & 1 else variable(value >> 1)
+
+    clauses.append([-variable(0)])
+    for node, fanins in enumerate(graph.fanins):
+        if fanins:
+            output = variable(node)
+            clauses.append([-output, literal(fanins[0])])
+            clauses.append([-output, literal(fanins[1])])
+            clauses.append([output, -literal(fanins[0]), -literal(fanins[1])])
+    differences = []
+    for first, second in pairs:
+        if first == second:
+            continue
+        difference = len(variables) + 1
+        variables[("difference", difference)] = difference
+        a, b = literal(first), literal(second)
+        clauses += [[-difference, a, b], [-difference, -a, -b], [difference, -a, b], [difference, a, -b]]
+        differences.append(difference)
+    if not differences:
+        return len(pairs)
+    clauses.append(differences)
+    text = f"p cnf {len(variables)} {len(clauses)}\n" + "".join(" ".join(map(str, clause)) + " 0\n"
+                                                               for clause in clauses)
+    with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
+        handle.write(text)
+        path = handle.name
+    try:
+        result = subprocess.run(solver + [path], capture_output=True, text=True, timeout=600)
+    finally:
+        os.unlink(path)
+    answer = result.stdout.split("\n", 1)[0].strip()
+    if answer not in ("s UNSATISFIABLE", "unsat"):
+        fail(f"the gates mapped onto spares differ from the patch: {answer}")
+    return len(pairs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
@@ -602,6 +980,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spares", action="store_true",
+                        help="map the patch onto the free spare cells of the base")
     args = parser.parse_args()
 
     pins = read_lef_pins(args.lef)
@@ -865,6 +1245,51 @@ def main():
     reused, proposed = miter.proved, miter.checks
     changed_cuts = sorted(changed_cuts)
 
+    # Onto spares: the computed gates become one graph, which is covered by
+    # the free spare gates; each new flop takes a spare scan flop, whose scan
+    # pins stay on its chain. The mapped gates are then proved equal to the
+    # computed ones.
+    flop_master = {cell: eco.cells[cell][0] for cell in new_flops}
+    spare_lines = []
+    if args.spares:
+        free = free_spares(base)
+        if not free:
+            fail("the base holds no free spare cells")
+        flop_masters = sorted(master for master in free if SEQUENTIAL.match(master))
+        if new_flops and not flop_masters:
+            fail("the base holds no free spare flop")
+        for cell in new_flops:
+            flop_master[cell] = flop_masters[0]
+        outputs = {target for _, _, target in reconnect} | {target for _, target in moved_cuts} \
+            | {target for _, _, target, direction in flop_pins if direction == "in"}
+        mapped, aliases = map_onto_spares(new_cells, outputs, free, base.pins)
+        proved_outputs = prove_mapping(args.solver.split(), base.pins, new_cells, mapped, aliases)
+
+        def alias(reference):
+            return aliases.get(reference, reference)
+
+        reconnect = [(cell, pin, alias(target)) for cell, pin, target in reconnect]
+        moved_cuts = [(net, alias(target)) for net, target in moved_cuts]
+        flop_pins = [(cell, pin, alias(target) if direction == "in" else target, direction)
+                     for cell, pin, target, direction in flop_pins]
+        computed = len(new_cells)
+        new_cells = mapped
+        check_loops(base, new_cells, dict(moved_cuts))
+
+        wanted = {}
+        for master, _ in new_cells.values():
+            wanted[master] = wanted.get(master, 0) + 1
+        for cell in new_flops:
+            wanted[flop_master[cell]] = wanted.get(flop_master[cell], 0) + 1
+        spare_lines = [f"spares           {computed} computed gates mapped onto {len(new_cells)} spare gates, "
+                       f"{proved_outputs} outputs proved equal", "spares used of those free:"]
+        for master in sorted(free):
+            spare_lines.append(f"  {master:<22} {wanted.get(master, 0):>4} of {free[master]:>4}")
+        over = [master for master, count in wanted.items() if count > SPARE_SHARE * free.get(master, 0)]
+        if over:
+            print("\n".join(spare_lines), file=sys.stderr)
+            fail(f"the patch takes more than {SPARE_SHARE:.0%} of the free spares of " + ", ".join(sorted(over)))
+
     # output nets of new cells that nothing of the patch reads keep no net
     used = {value for _, (_, conns) in new_cells.items() for value in conns.values()}
     used |= {target for _, _, target in reconnect} | {target for _, target in moved_cuts}
@@ -898,7 +1323,9 @@ def main():
                 fail(f"clock of new flop {cell} comes from {driver[0]}, neither port nor clock gate")
         if source is None:
             fail(f"new flop {cell} has no clock")
-        lines.append(f"  {{{brace(cell)} {eco.cells[cell][0]} {brace(source)}}}")
+        if args.spares and not source.startswith("port:"):
+            fail(f"new flop {cell} is clocked by {source}, and spare flops sit on ungated leaves")
+        lines.append(f"  {{{brace(cell)} {flop_master[cell]} {brace(source)}}}")
     lines.append("}")
     lines.append("set eco_flop_pins {")
     for cell, pin, net, direction in flop_pins:
@@ -929,13 +1356,14 @@ def main():
         f"new gates        {len(new_cells)}",
         f"base nets reused {reused} proved equal of {proposed} proposed by simulation",
         "new gates by function: " + ", ".join(f"{k} {v}" for k, v in sorted(by_class.items())),
+    ] + spare_lines + [
         "",
         "new flops:",
     ] + [f"  {cell}" for cell in new_flops] + ["kept nets with a new cone:"] \
       + [f"  {net}" for net in changed_cuts] + ["changed inputs:"] \
       + [f"  {cell} {pin}" for cell, pin, _ in reconnect]
     open(args.report, "w").write("\n".join(report) + "\n")
-    print("\n".join(report[:7]))
+    print("\n".join(report[:7] + spare_lines))
 
 
 if __name__ == "__main__":
