@@ -668,6 +668,66 @@ class Graph:
         return result
 
 
+two_level_forms = {}
+
+
+def two_level(master, pin):
+    """The smaller of a cell function's minimal sum of products and that of
+    its complement: Liberty writes the OA cells expanded into every product,
+    eighteen of them for OA332."""
+    key = (master, pin)
+    if key in two_level_forms:
+        return two_level_forms[key]
+    terms = sums[key]
+    if terms in ("0", "1"):
+        two_level_forms[key] = (False, terms)
+        return two_level_forms[key]
+    names = sorted({name for term in terms for name, _ in term})
+    size = len(names)
+    ones = set()
+    for row in range(1 << size):
+        if any(all(((row >> names.index(name)) & 1) != negated for name, negated in term) for term in terms):
+            ones.add(row)
+    forms = []
+    for complement, rows in ((False, ones), (True, set(range(1 << size)) - ones)):
+        # prime implicants as (value, free bits), merged level by level
+        level = {(row, 0) for row in rows}
+        primes = set()
+        while level:
+            merged = set()
+            used = set()
+            by_free = {}
+            for value, free in level:
+                by_free.setdefault(free, []).append(value)
+            for free, values in by_free.items():
+                present = set(values)
+                for value in values:
+                    for bit in range(size):
+                        flag = 1 << bit
+                        if free & flag or value & flag:
+                            continue
+                        if value | flag in present:
+                            merged.add((value, free | flag))
+                            used.add((value, free))
+                            used.add((value | flag, free))
+            primes |= level - used
+            level = merged
+        # essential primes first, then the prime that covers the most rows left
+        cover = []
+        left = set(rows)
+        covers = {prime: {row for row in rows if row & ~prime[1] == prime[0]} for prime in primes}
+        while left:
+            prime = max(sorted(covers), key=lambda item: (len(covers[item] & left), bin(item[1]).count("1")))
+            cover.append(prime)
+            left -= covers[prime]
+        form = [[(names[bit], not (value >> bit) & 1) for bit in range(size) if not (free >> bit) & 1]
+                for value, free in cover]
+        forms.append((sum(len(term) for term in form), complement, form))
+    _, complement, form = min(forms, key=lambda item: (item[0], item[1]))
+    two_level_forms[key] = (complement, form)
+    return two_level_forms[key]
+
+
 def cell_literals(graph, cells, pins):
     """Literal of every new net that a gate of cells drives."""
     driver = {}
@@ -690,60 +750,100 @@ def cell_literals(graph, cells, pins):
                 continue
             cell, pin = driver[current]
             master, conns = cells[cell]
-            pending = [conns[name] for term in ([] if sums[(master, pin)] in ("0", "1") else sums[(master, pin)])
+            complement, form = two_level(master, pin)
+            pending = [conns[name] for term in ([] if form in ("0", "1") else form)
                        for name, _ in term if conns[name] not in literal]
             if pending:
                 stack.extend(pending)
                 continue
-            literal[current] = graph.sum_of(sums[(master, pin)], lambda name: literal[conns[name]])
+            literal[current] = graph.sum_of(form, lambda name: literal[conns[name]]) ^ int(complement)
             stack.pop()
         return literal[reference]
 
     return of
 
 
-def spare_matches(free, pins, weights):
+def gate_table(master, output, sources, size):
+    """Truth table over size inputs of a gate whose pins take an input's
+    index or a constant."""
+    mask = (1 << (1 << size)) - 1
+    values = {}
+    for pin, source in sources.items():
+        if isinstance(source, int):
+            values[pin] = sum(1 << row for row in range(1 << size) if (row >> source) & 1)
+        else:
+            values[pin] = mask if source == "const1" else 0
+    table = 0
+    for term in sums[(master, output)]:
+        product = mask
+        for name, negated in term:
+            product &= (values[name] ^ mask) if negated else values[name]
+        table |= product
+    return table
+
+
+def spare_matches(free, pins):
     """For each input count up to CUT_SIZE and truth table, the cheapest spare
-    gate with each pin on an input or a constant: cost, master, pin sources."""
+    gate with each pin on an input or a constant (cost, master, pin sources,
+    output pin), and every master that can stand in for it."""
     total = sum(count for master, count in free.items() if not SEQUENTIAL.match(master))
+    kinds = len([master for master in free if not SEQUENTIAL.match(master)])
     gates = []
     for master, count in sorted(free.items()):
         if SEQUENTIAL.match(master) or BUFFERS.match(cell_class(master)):
             continue
         outputs = [pin for pin, direction in pins[master].items() if direction == "OUTPUT"]
         inputs = sorted(pin for pin, direction in pins[master].items() if direction == "INPUT")
-        if len(outputs) != 1 or (master, outputs[0]) not in sums or len(inputs) > CUT_SIZE:
+        if len(outputs) != 1 or sums.get((master, outputs[0])) in (None, "0", "1") or len(inputs) > CUT_SIZE:
             continue
         # scarce masters cost more, and of two equal covers the one with
         # fewer pins is taken
-        cost = (1.0 + total / len([m for m in free if not SEQUENTIAL.match(m)]) / count) * weights[master] \
-            + 0.05 * len(inputs)
+        cost = 1.0 + total / kinds / count + 0.05 * len(inputs)
         gates.append((cost, master, outputs[0], inputs))
     matches = {}
+    options = {}
     for size in range(1, CUT_SIZE + 1):
-        mask = (1 << (1 << size)) - 1
-        projections = [sum(1 << row for row in range(1 << size) if (row >> leaf) & 1) for leaf in range(size)]
+        choices = list(range(size)) + ["const0", "const1"]
         for cost, master, output, inputs in gates:
-            choices = list(range(size)) + ["const0", "const1"]
             for assignment in itertools.product(choices, repeat=len(inputs)):
-                values = {pin: (projections[source] if isinstance(source, int) else
-                                (mask if source == "const1" else 0))
-                          for pin, source in zip(inputs, assignment)}
-                terms = sums[(master, output)]
-                if terms in ("0", "1"):
-                    continue
-                table = 0
-                for term in terms:
-                    product = mask
-                    for name, negated in term:
-                        product &= (values[name] ^ mask) if negated else values[name]
-                    table |= product
-                key = (size, table)
+                sources = dict(zip(inputs, assignment))
+                key = (size, gate_table(master, output, sources, size))
                 if key not in matches or cost < matches[key][0]:
-                    matches[key] = (cost, master, dict(zip(inputs, assignment)), output)
+                    matches[key] = (cost, master, sources, output)
+                options.setdefault(key, {}).setdefault(master, (cost, master, sources, output))
     if (1, 1) not in matches:
         fail("the spares hold no gate that inverts")
-    return matches, matches[(1, 1)]
+    return matches, matches[(1, 1)], options
+
+
+def rebalance(mapped, options, free, pins):
+    """Gates of a master beyond its share move to another master that does
+    the same with some pins tied, such as a NAND2 to an AOI22 with one pair
+    low, while that one has room."""
+    usage = {}
+    for master, _ in mapped.values():
+        usage[master] = usage.get(master, 0) + 1
+    for name in sorted(mapped):
+        master, connections = mapped[name]
+        if usage[master] <= SPARE_SHARE * free[master]:
+            continue
+        output = next(pin for pin in connections if pins[master].get(pin) == "OUTPUT")
+        leaves = sorted({net for pin, net in connections.items() if pin != output and not net.startswith("const")})
+        sources = {pin: (leaves.index(net) if net in leaves else net)
+                   for pin, net in connections.items() if pin != output}
+        key = (len(leaves), gate_table(master, output, sources, len(leaves)))
+        room = [(usage.get(other, 0) / free[other], other) for other in options.get(key, {})
+                if other != master and usage.get(other, 0) + 1 <= SPARE_SHARE * free[other]]
+        if not room:
+            continue
+        _, other = min(room)
+        _, _, other_sources, other_output = options[key][other]
+        mapped[name] = (other, dict({pin: (leaves[source] if isinstance(source, int) else source)
+                                     for pin, source in other_sources.items()},
+                                    **{other_output: connections[output]}))
+        usage[master] -= 1
+        usage[other] = usage.get(other, 0) + 1
+    return mapped
 
 
 def map_patch(graph, outputs, matches, inverter, references=None):
@@ -862,31 +962,20 @@ def map_patch(graph, outputs, matches, inverter, references=None):
 
 
 def map_onto_spares(cells, outputs, free, pins):
-    """Cover of the patch's gates by free spare gates that takes no master
-    beyond its share, with the fewest gates. A master over its share costs
-    more in the next round."""
+    """Cover of the patch's gates by free spare gates, the smaller of two
+    passes, with gates beyond a master's share moved to others."""
     graph = Graph()
     literal_of = cell_literals(graph, cells, pins)
     output_literals = {reference: literal_of(reference) for reference in sorted(outputs)
                        if reference.startswith("new:")}
-    weights = {master: 1.0 for master in free}
+    matches, inverter, options = spare_matches(free, pins)
     covers = []
-    for _ in range(8):
-        matches, inverter = spare_matches(free, pins, weights)
-        references = None
-        for _ in range(2):
-            mapped, aliases, references = map_patch(graph, output_literals, matches, inverter, references)
-            usage = {}
-            for master, _ in mapped.values():
-                usage[master] = usage.get(master, 0) + 1
-            worst = max([count / free[master] for master, count in usage.items()] or [0.0])
-            covers.append((worst > SPARE_SHARE, len(mapped), worst, len(covers), mapped, aliases))
-        if not covers[-1][0] and not covers[-2][0]:
-            break
-        for master, count in usage.items():
-            if count > SPARE_SHARE * free[master]:
-                weights[master] *= 1.0 + count / free[master] / SPARE_SHARE
-    return min(covers)[4:]
+    references = None
+    for _ in range(2):
+        mapped, aliases, references = map_patch(graph, output_literals, matches, inverter, references)
+        covers.append((len(mapped), len(covers), mapped, aliases))
+    _, _, mapped, aliases = min(covers)
+    return rebalance(mapped, options, free, pins), aliases
 
 
 def truth_table(graph, node, cut):
