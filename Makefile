@@ -51,12 +51,13 @@ early: $(PLACED_DEF)
 # open item fails.
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 
-# Both revisions from their sources: the base's files, its sign-off run and
-# own checks (floorplan and scan targets of the placed layout, the routed
+# All three revisions from their sources: the base's files, its sign-off run
+# and own checks (floorplan and scan targets of the placed layout, the routed
 # layout's M7 reservation, the abstract, a scan shift through every chain of
 # the final netlist, the four-state reset run), its hand-off views and their
-# check; then the ECO on the routed base, its proofs, its sign-off run, its
-# own checks and its views. Every step runs, and any failure fails the target.
+# check; then the ECO on the routed base, and the metal-only revision on the
+# routed ECO revision, each with its proofs, its sign-off run, its own checks
+# and its views. Every step runs, and any failure fails the target.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) $(SIGNOFF_RELEASE); status=$$?; \
 	$(MAKE) check-floorplan check-m7 check-abstract || status=1; \
@@ -67,6 +68,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
+	$(MAKE) metal metal-equivalence || status=1; \
+	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_metal || status=1; \
+	$(MAKE) metal-checks || status=1; \
+	$(MAKE) metal-views || status=1; \
 	exit $$status
 
 test:

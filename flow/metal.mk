@@ -144,3 +144,9 @@ metal-checks: $(METAL_FLOW)/6_final.odb $(METAL_DESIGN)
 metal-views: $(METAL_FLOW)/5_route.odb
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(METAL_FLOW) FLOW_START=final VIEWS_DIR=build/views/metal \
 	  views check-liberty check-liberty-fails
+
+# the landing's checks of the metal-only revision: its lock, design and
+# bench on the copy
+.PHONY: metal-bench
+metal-bench: $(METAL_DESIGN)
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/metal-bench

@@ -47,6 +47,7 @@ step "control outputs known after reset" make reset-sim
 step "M7 route check refuses a bad layout" make check-m7-fails
 step "abstract check refuses a bad abstract" make check-abstract-fails
 step "ECO: lock, design and bench on the patched copy" make eco-bench
+step "metal-only: lock, design and bench on the patched copy" make metal-bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
