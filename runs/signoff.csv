@@ -27,17 +27,17 @@ nosing_exu_eco,bench_fp_muls_per_cycle,0.5
 nosing_exu_eco,bench_int_ops_per_cycle,2
 nosing_exu_eco,bench_load_to_address_cycles,2
 nosing_exu_eco,bench_multiply_passes,2
-nosing_exu_eco,cell_area_um2,8539.99
+nosing_exu_eco,cell_area_um2,8595.39
 nosing_exu_eco,core_area_um2,22843.7
 nosing_exu_eco,die_area_um2,23506.9
 nosing_exu_eco,excepted_endpoints,1128
 nosing_exu_eco,exceptions,8
 nosing_exu_eco,fp_mul_rate_per_pass,1
-nosing_exu_eco,hold_slack_ns,0.006292
+nosing_exu_eco,hold_slack_ns,0.005548
 nosing_exu_eco,max_delays_ns,1.176
 nosing_exu_eco,period_ns,1.176
-nosing_exu_eco,power_mw,136.103
-nosing_exu_eco,setup_slack_ns,0.023817
+nosing_exu_eco,power_mw,136.256
+nosing_exu_eco,setup_slack_ns,0.018128
 nosing_exu_eco,synth_cells,48818
-nosing_exu_eco,timed_endpoints,45268
-nosing_exu_eco,wire_length_um,513301
+nosing_exu_eco,timed_endpoints,45380
+nosing_exu_eco,wire_length_um,517796
