@@ -463,7 +463,7 @@ foreach name [dict keys $bound] {
 set map [open $::env(FLOW_BUILD)/spare_map.txt w]
 puts $map "# spare cell, patch cell bound to it"
 foreach name $order {
-  puts $map "[dict get $bound $name] $name"
+  puts $map "[[dict get $bound $name] getName] $name"
 }
 close $map
 file copy -force $::env(METAL_BASE)/scan_chains.txt $::env(FLOW_BUILD)/scan_chains.txt

@@ -235,13 +235,13 @@ def main():
                  f"{len(changed_nets) - len(others)} routed again, {len(others)} others")
     lines += [f"  other {name}" for name in others[:40]]
     lines.append("")
-    lines.append("layer   nets  shapes added  shapes removed")
+    lines.append("layer   nets  others  shapes added  shapes removed")
     def order(layer):
         match = re.fullmatch(r"([A-Za-z]+)(\d+)", layer)
         return (int(match.group(2)), match.group(1)) if match else (99, layer)
     for layer in sorted(by_layer, key=order):
         names, added, removed = by_layer[layer]
-        lines.append(f"{layer:<6} {len(names):>5} {added:>13} {removed:>15}")
+        lines.append(f"{layer:<6} {len(names):>5} {len(names & set(others)):>7} {added:>13} {removed:>15}")
     lines.append("")
     lines.append("changed layers: " + (" ".join(sorted(by_layer, key=order)) or "none"))
     held = [layer for layer in args.held if layer in by_layer]
