@@ -126,10 +126,11 @@ check-wiring-fails: $(METAL_FLOW)/6_final.odb
 	@python3 tests/cases/wiring_bad.py $(METAL_FLOW)/6_final.def $(METAL_DIR)/bad/wiring_bad.def
 	@output=$$(python3 scripts/compare_wiring.py $(METAL_FLOW)/6_final.def $(METAL_DIR)/bad/wiring_bad.def \
 	    --lef $(TECH_LEF) $(addprefix --held ,$(METAL_HELD))); \
-	  status=$$?; echo "$$output" | grep FAIL; \
+	  status=$$?; \
 	  if [ $$status -ne 1 ] || ! echo "$$output" | grep -q 'FAIL cell' \
 	      || ! echo "$$output" | grep -q '^FAIL held layers changed: M8'; then \
-	    echo "compare_wiring.py missed the moved fill cell or the wire on M8"; exit 1; fi
+	    echo "$$output"; echo "compare_wiring.py missed the moved fill cell or the wire on M8"; exit 1; fi; \
+	  echo "compare_wiring.py refuses the moved fill cell and the wire on M8, as it must"
 
 metal-checks: $(METAL_FLOW)/6_final.odb $(METAL_DESIGN)
 	python3 scripts/check_m7_routes.py $(METAL_FLOW)/6_final.def
