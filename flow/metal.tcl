@@ -292,7 +292,8 @@ foreach name $order {
 # ============================================================================
 # dont_touch on a spare, its tie nets or a kept net is lifted for the edit
 # and put back after it, since the database refuses to disconnect a
-# dont_touch instance. New nets take the prefix metal.
+# dont_touch instance. New nets take the prefix metal. Touched nets are
+# kept as objects, as kept nets change their names.
 set touched_nets [dict create]
 set net_of_new   [dict create]
 
@@ -373,11 +374,11 @@ proc metal_connect {inst pin net} {
     }
   }
   if {$old ne "NULL"} {
-    dict set touched_nets [$old getName] 1
+    dict set touched_nets $old 1
     $iterm disconnect
   }
   $iterm connect $net
-  dict set touched_nets [$net getName] 1
+  dict set touched_nets $net 1
   foreach object $held {
     $object setDoNotTouch 1
   }
@@ -398,6 +399,30 @@ foreach entry $eco_flop_pins {
     metal_connect $spare $pin $net
   }
   dict set net_of_new $net_name $net
+}
+
+# Kept nets whose logic changed: their readers move to the new net, which
+# takes the kept name once the patch is wired. The move comes first, since
+# patch gates may read the kept net's old driver.
+set renames {}
+set moved_readers 0
+foreach entry $eco_moved_cuts {
+  lassign $entry name target
+  set old [$block findNet $name]
+  if {[llength [$old getBTerms]] > 0} {
+    error "metal: kept net $name drives a port"
+  }
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set reader [$iterm getInst]
+    metal_connect $reader [[$iterm getMTerm] getName] [metal_net $target $reader]
+    incr moved_readers
+  }
+  if {[string match new:* $target]} {
+    lappend renames $old [metal_net $target {}] $name
+  }
 }
 foreach entry $eco_flop_pins {
   lassign $entry name pin reference direction
@@ -425,28 +450,6 @@ foreach entry $eco_reconnect {
   metal_connect $inst $pin [metal_net $reference $inst]
 }
 
-# kept nets whose logic changed: their readers move to the new net, which
-# takes the kept name
-set renames {}
-set moved_readers 0
-foreach entry $eco_moved_cuts {
-  lassign $entry name target
-  set old [$block findNet $name]
-  if {[llength [$old getBTerms]] > 0} {
-    error "metal: kept net $name drives a port"
-  }
-  foreach iterm [$old getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set reader [$iterm getInst]
-    metal_connect $reader [[$iterm getMTerm] getName] [metal_net $target $reader]
-    incr moved_readers
-  }
-  if {[string match new:* $target]} {
-    lappend renames $old [metal_net $target {}] $name
-  }
-}
 foreach {old new name} $renames {
   $old rename "metal.base.[$old getName]"
   $new rename [metal_name $name]
@@ -474,12 +477,8 @@ file copy -force $::env(METAL_BASE)/scan_chains.txt $::env(FLOW_BUILD)/scan_chai
 # Only nets whose pins changed lose their wires; every other wire is loaded
 # as it is, though the router may still move one to make way.
 set rerouted {}
-foreach name [lsort [dict keys $touched_nets]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [metal_name $name]]
-  }
-  if {$net eq "NULL" || [$net isSpecial]} {
+foreach net [dict keys $touched_nets] {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -532,7 +531,7 @@ foreach name [dict keys $bound] {
   dict incr used_by_kind [[[dict get $bound $name] getMaster] getName]
 }
 set channel [open $report_dir/metal_rerouted.txt w]
-puts $channel [join $rerouted "\n"]
+puts $channel [join [lsort $rerouted] "\n"]
 close $channel
 set figures [open $report_dir/metal_figures.txt w]
 foreach master [lsort [dict keys $used_by_kind]] {
