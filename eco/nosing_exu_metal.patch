@@ -4,7 +4,7 @@
 # Applied to a copy of rtl/, model/ and tb/ after the ECO patch (patch -p1).
 
 diff --git a/rtl/exu_ahb_regs.sv b/rtl/exu_ahb_regs.sv
-index 72f888c..3c4726c 100644
+index 72f888c..32a5f25 100644
 --- a/rtl/exu_ahb_regs.sv
 +++ b/rtl/exu_ahb_regs.sv
 @@ -26,6 +26,7 @@ module exu_ahb_regs
@@ -71,15 +71,30 @@ index 72f888c..3c4726c 100644
      end
    end
  
-@@ -124,6 +134,7 @@ module exu_ahb_regs
-       WORD_ERR_STATUS: read_word[ERR_SOURCES-1:0] = error_status_next;
-       WORD_ERR_IRQ_EN: read_word[ERR_SOURCES-1:0] = irq_enable_next;
-       WORD_SNAP_CTRL:  read_word[1:0] = {core_in_reset, snapshot_busy_next};
-+      WORD_CORE_CTRL:  read_word[0] = early_disable_next;
-       default: begin
-         if (word_address[9:3] == WORD_COUNT_GROUP) begin
-           read_word = held_count[word_address[2:0]];
-@@ -154,6 +165,21 @@ module exu_ahb_regs
+@@ -132,12 +142,17 @@ module exu_ahb_regs
+     endcase
+   end
+ 
++  // CORE_CTRL joins the read data after the other registers' select, so
++  // that it adds one term to the registered read data and nothing to the
++  // select.
++  (* keep *) logic [31:0] read_data_next;
++  logic                   read_core_control;
++
++  assign read_data_next    = (hresetn && transfer && !hwrite) ? read_word : '0;
++  assign read_core_control = hresetn & transfer & ~hwrite & (word_address == WORD_CORE_CTRL);
++
+   always_ff @(posedge hclk) begin
+-    if (hresetn && transfer && !hwrite) begin
+-      hrdata <= read_word;
+-    end else begin
+-      hrdata <= '0;
+-    end
++    hrdata <= read_data_next | {31'b0, read_core_control & early_disable_next};
+   end
+ 
+   // --------------------------------------------------------------------------
+@@ -154,6 +169,21 @@ module exu_ahb_regs
      .q     (thread_enable)
    );
  

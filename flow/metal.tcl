@@ -455,6 +455,92 @@ foreach {old new name} $renames {
   $new rename [metal_name $name]
 }
 
+# ============================================================================
+# Spare buffers on long nets
+# ============================================================================
+# A net that a bound spare drives to sinks far apart is split: the sinks
+# gather in at most two groups by place, and each group more than 20 um
+# from the driver takes the free spare buffer nearest to its centre. An X1
+# output reaches the slew limit at SS at about 120 um of wire.
+proc iterm_place {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+set buffers_used 0
+set buffer_free [expr {[dict exists $free_spares BUFx2_ASAP7_75t_R] ? [dict get $free_spares BUFx2_ASAP7_75t_R] : {}}]
+foreach name $order {
+  set spare [dict get $bound $name]
+  foreach output [$spare getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    lassign [iterm_place $output] dx dy
+    set xs [lmap iterm $sinks {lindex [iterm_place $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [iterm_place $iterm] 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs $dx] - [tcl::mathfunc::min {*}$xs $dx]
+                    + [tcl::mathfunc::max {*}$ys $dy] - [tcl::mathfunc::min {*}$ys $dy]) / 1000.0}]
+    if {$span <= 80.0 && [llength $sinks] < 6} {
+      continue
+    }
+    # two groups, split at the middle of the sinks' widest spread
+    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set values [expr {$wide_x ? $xs : $ys}]
+    set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set groups [dict create low {} high {}]
+    foreach iterm $sinks value $values {
+      dict lappend groups [expr {$value < $middle ? "low" : "high"}] $iterm
+    }
+    foreach side {low high} {
+      set members [dict get $groups $side]
+      if {[llength $members] == 0} {
+        continue
+      }
+      set cx [expr {[tcl::mathfunc::sum {*}[lmap iterm $members {lindex [iterm_place $iterm] 0}]] / [llength $members]}]
+      set cy [expr {[tcl::mathfunc::sum {*}[lmap iterm $members {lindex [iterm_place $iterm] 1}]] / [llength $members]}]
+      if {abs($cx - $dx) + abs($cy - $dy) <= 20000} {
+        continue
+      }
+      set best ""
+      set best_distance 0
+      foreach buffer $buffer_free {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "metal: no free spare buffer left for [$net getName]"
+      }
+      set buffer_free [lsearch -all -inline -not -exact $buffer_free $best]
+      set buffered [odb::dbNet_create $block "metal.buffer_$buffers_used"]
+      metal_connect $best A $net
+      metal_connect $best Y $buffered
+      foreach iterm $members {
+        metal_connect [$iterm getInst] [[$iterm getMTerm] getName] $buffered
+      }
+      dict set bound "metal.buffer_$buffers_used" $best
+      lappend order "metal.buffer_$buffers_used"
+      puts "metal: [$net getName] to [llength $members] sinks through [$best getName],\
+        [format %.1f [expr {$best_distance / 1000.0}]] um from their centre"
+      incr buffers_used
+    }
+  }
+}
+puts "metal: spare buffers on long nets: $buffers_used"
+
 # used gates stay out of any later repair
 foreach name [dict keys $bound] {
   set spare [dict get $bound $name]
