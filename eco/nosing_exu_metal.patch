@@ -117,7 +117,7 @@ index 72f888c..32a5f25 100644
    // Error events into hclk
    // --------------------------------------------------------------------------
 diff --git a/rtl/exu_pick.sv b/rtl/exu_pick.sv
-index d7c35ed..8d9d6f9 100644
+index d7c35ed..3c39b2b 100644
 --- a/rtl/exu_pick.sv
 +++ b/rtl/exu_pick.sv
 @@ -19,6 +19,7 @@ module exu_pick
@@ -128,36 +128,24 @@ index d7c35ed..8d9d6f9 100644
  
    // load-return buffer heads
    input  logic [1:0]                      lhead_next_valid,
-@@ -649,18 +650,25 @@ module exu_pick
-     logic mau_ending;
-     logic [3:0] early_store;
- 
-+    // The disable holds each thread's eligibility low after the terms that
-+    // early_allow_q opens, since that register's input lies on the
-+    // load-return port's path.
-+    (* keep *) logic [3:0] early_eligible_open;
+@@ -625,7 +626,15 @@ module exu_pick
+     assign credit_left  = ~early_commit_q | (|credit_q[2:1]);
+     assign entry_left   = ~commit_load;
+     assign head_leaving = ~lh_valid_q | wakeup_select_q | cs1_load | lhead_drop[g];
+-    assign early_allow  = early_allow_q & head_leaving & (~cand_valid[g] | early_commit_q) & credit_left;
 +
-     assign mau_ending = (mau_group_q == 1'(g))
-                         & ((mau_state_q == MAU_CLAIM) | ((mau_state_q == MAU_RUN) & (mau_finishing_q | mau_finishing)));
- 
-     always_comb begin
-       for (int t = 0; t < 4; t++) begin
-         early_store[t]    = head_dec[4*g+t][DEC_STORE];
--        early_eligible[t] = early_ready[t] & ~write_waiting[t] & ~commit_thread[t] & early_allow
--                            & (~head_dec[4*g+t][DEC_LOAD] | entry_left)
--                            & (~early_store[t] | ~mau_ending);
-+        early_eligible_open[t] = early_ready[t] & ~write_waiting[t] & ~commit_thread[t] & early_allow
-+                                 & (~head_dec[4*g+t][DEC_LOAD] | entry_left)
-+                                 & (~early_store[t] | ~mau_ending);
-       end
-     end
- 
-+    assign early_eligible = early_eligible_open & {4{~early_disable}};
++    // The disable closes the group's eligibility at early_allow_q's output,
++    // since that register's input lies on the load-return port's path. The
++    // late leg of the eligibility, the base pick's candidate, does not pass
++    // the gate.
++    (* keep *) logic early_closed;
 +
-     assign early_claim_hold = next_slot_taken & (|(early_eligible & early_store));
-     assign early_open[g]  = |early_eligible;
-     assign early_commit[g] = early_commit_q;
-@@ -699,6 +707,11 @@ module exu_pick
++    assign early_closed = ~early_allow_q | early_disable;
++    assign early_allow  = ~early_closed & head_leaving & (~cand_valid[g] | early_commit_q) & credit_left;
+ 
+     // A scheduled write that clears a pending integer register (multiply,
+     // scratchpad read, or a load that claimed its slot ahead) keeps its
+@@ -699,6 +708,11 @@ module exu_pick
          lhead_next_valid[g] && (lhead_next_tag[g] == {1'b0, 2'(t), head_op[4*g+t][OP_RS1_HI:OP_RS1_LO]}));
      end
  
