@@ -180,15 +180,38 @@ class Netlist:
                 elif net:
                     conns[pin] = self.bit(net)
             self.cells[self.plain(name)] = (master, conns)
-        # Spare cells are neither registers nor logic of the design, and no
-        # patch reuses their nets. What a spare flop drove (its scan chain
-        # link, through hold buffers at most) runs free, as scan pins are
-        # not compared.
+        # Unused spare cells are neither registers nor logic of the design,
+        # and no patch reuses their nets: gates whose outputs drive nothing,
+        # flops whose data comes from a spare tie, and ties that feed only
+        # those. A spare that an earlier fix wired in stays. What a dropped
+        # spare flop drove (its scan chain link, through hold buffers at most)
+        # runs free, as scan pins are not compared.
         self.free = set()
         self.dropped = {}
         if drop:
-            self.dropped = {name: cell for name, cell in self.cells.items() if drop.match(name)}
-            self.cells = {name: cell for name, cell in self.cells.items() if not drop.match(name)}
+            read = {}
+            for name, (master, conns) in self.cells.items():
+                for pin, net in conns.items():
+                    if pins[master].get(pin) != "OUTPUT":
+                        read.setdefault(net, []).append(name)
+            spare_ties = {net for name, (master, conns) in self.cells.items()
+                          if drop.match(name) and master.startswith("TIE") for net in conns.values()}
+            unused = set()
+            for name, (master, conns) in self.cells.items():
+                if not drop.match(name) or master.startswith("TIE"):
+                    continue
+                outputs = [net for pin, net in conns.items() if pins[master].get(pin) == "OUTPUT"]
+                if SEQUENTIAL.match(master):
+                    if conns.get("D") in spare_ties:
+                        unused.add(name)
+                elif not any(read.get(net) for net in outputs):
+                    unused.add(name)
+            for name, (master, conns) in self.cells.items():
+                if drop.match(name) and master.startswith("TIE") \
+                        and all(reader in unused for net in conns.values() for reader in read.get(net, [])):
+                    unused.add(name)
+            self.dropped = {name: cell for name, cell in self.cells.items() if name in unused}
+            self.cells = {name: cell for name, cell in self.cells.items() if name not in unused}
             driven = {net for master, conns in self.cells.values() for pin, net in conns.items()
                       if pins[master].get(pin) == "OUTPUT"}
             for master, conns in self.cells.values():
@@ -236,6 +259,18 @@ class Netlist:
                     table[net] = (renames[cell], pin)
         for net, readers in self.sinks.items():
             self.sinks[net] = [(renames.get(cell, cell), pin) for cell, pin in readers]
+
+    def rename_net(self, old, new):
+        if new in self.driver or new in self.sinks:
+            fail(f"net {old} cannot take the name {new}, which another net has")
+        for name, (master, conns) in self.cells.items():
+            for pin, net in list(conns.items()):
+                if net == old:
+                    conns[pin] = new
+        if old in self.driver:
+            self.driver[new] = self.driver.pop(old)
+        if old in self.sinks:
+            self.sinks[new] = self.sinks.pop(old)
 
     def named_nets(self):
         """Nets that synthesis kept under their source names."""
@@ -317,6 +352,9 @@ def simulate(netlist, functions, cuts, cut_values=None):
         master, conns = netlist.cells[cell]
         if cell in netlist.leaf_cells:
             values[net] = random_words(f"leaf:{cell}.{pin}")
+            if net in cuts:
+                cones[net] = values[net]
+                values[net] = random_words("cut:" + net) if cut_values is None else cut_values[net]
             continue
         scope = {p: values[n] for p, n in conns.items() if netlist.pins[master].get(p) != "OUTPUT"}
         try:
@@ -1116,7 +1154,29 @@ def main():
 
     # cut points: kept nets of both netlists; the base with the ECO's values
     # on them
-    cuts = base.named_nets() & eco.named_nets()
+    # A line NET = CELL/PIN of the points file names a register output of
+    # the base after the kept net of the new netlist that takes its place,
+    # so that a fix can gate a register's output for its readers alone.
+    try:
+        point_lines = [line.split("#")[0].strip() for line in open(args.points)]
+    except OSError as error:
+        fail(f"cannot read {args.points}: {error}")
+    net_aliases = {}
+    for line in point_lines:
+        if "=" not in line:
+            continue
+        name, _, source = (part.strip() for part in line.partition("="))
+        cell, _, pin = source.rpartition("/")
+        if cell not in base.cells or pin not in base.cells[cell][1]:
+            fail(f"alias {name} of {args.points}: the base has no pin {source}")
+        net = base.cells[cell][1][pin]
+        if base.driver.get(net) != (cell, pin):
+            fail(f"alias {name} of {args.points}: {source} drives no net of its own")
+        if name not in eco.named_nets():
+            fail(f"alias {name} of {args.points} names no kept net of the new netlist")
+        base.rename_net(net, name)
+        net_aliases[name] = net
+    cuts = (base.named_nets() & eco.named_nets()) | set(net_aliases)
     eco_values, _ = simulate(eco, functions, set())
     eco_cones = eco_values
     base_values, base_cones = simulate(base, functions, cuts, eco_values)
@@ -1184,7 +1244,7 @@ def main():
         patterns = [line.split("#")[0].strip() for line in open(args.points)]
     except OSError as error:
         fail(f"cannot read {args.points}: {error}")
-    patterns = [pattern for pattern in patterns if pattern]
+    patterns = [pattern for pattern in patterns if pattern and "=" not in pattern]
     declared = set()
     for pattern in patterns:
         # only * is a wildcard, brackets are part of the names
@@ -1386,6 +1446,18 @@ def main():
 
     def brace(text):
         return "{" + text + "}"
+
+    # aliased nets go back to their names in the base
+    def in_base(reference):
+        if reference.startswith("base:") and reference[5:] in net_aliases:
+            return "base:" + net_aliases[reference[5:]]
+        return net_aliases.get(reference, reference)
+
+    new_cells = {cell: (master, {pin: in_base(net) for pin, net in conns.items()})
+                 for cell, (master, conns) in new_cells.items()}
+    flop_pins = [(cell, pin, in_base(net), direction) for cell, pin, net, direction in flop_pins]
+    reconnect = [(cell, pin, in_base(net)) for cell, pin, net in reconnect]
+    moved_cuts = [(in_base(net), target) for net, target in moved_cuts]
 
     lines = ["# generated by scripts/eco_patch.py from the base and ECO netlists; do not edit", ""]
     lines.append("set eco_new_cells {")
