@@ -412,8 +412,11 @@ foreach entry $eco_moved_cuts {
   if {[llength [$old getBTerms]] > 0} {
     error "metal: kept net $name drives a port"
   }
+  # a scan input stays: where the kept net is a register's output, the
+  # next flop of its chain keeps reading the register
   foreach iterm [$old getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]
+        || ([[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]])} {
       continue
     }
     set reader [$iterm getInst]
@@ -506,8 +509,13 @@ foreach name $order {
       if {[llength $members] == 0} {
         continue
       }
-      set cx [expr {[tcl::mathfunc::sum {*}[lmap iterm $members {lindex [iterm_place $iterm] 0}]] / [llength $members]}]
-      set cy [expr {[tcl::mathfunc::sum {*}[lmap iterm $members {lindex [iterm_place $iterm] 1}]] / [llength $members]}]
+      set cx 0.0
+      set cy 0.0
+      foreach iterm $members {
+        lassign [iterm_place $iterm] x y
+        set cx [expr {$cx + double($x) / [llength $members]}]
+        set cy [expr {$cy + double($y) / [llength $members]}]
+      }
       if {abs($cx - $dx) + abs($cy - $dy) <= 20000} {
         continue
       }
