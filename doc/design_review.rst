@@ -483,7 +483,7 @@ reason for none, and the test or run that covers it.
        the port's capture, where a metal-only change cannot size anything.
      - minor
      - The bit gates the register's output side in a kept gate,
-       early_allow_open, and the D input stays as the ECO revision has it.
+       early_closed, and the D input stays as the ECO revision has it.
        The ECO's port and pick paths are to be timed on the metal-only
        layout against the ECO revision's.
      - bench runs hazards and workload (load-to-address three with the bit

@@ -1609,8 +1609,10 @@ stored_early_disable       hclk       EARLY_DIS, loaded from hwdata[0] in the da
 u_early_disable_sync       core_clk   two-flop synchronizer (first stage
                                       u_ahb_regs.u_early_disable_sync.stage1), set by the
                                       core's synchronized reset
-early_allow_open           core_clk   one kept gate a group, early_allow_q and not EARLY_DIS,
+early_closed               core_clk   one kept gate a group, not early_allow_q or EARLY_DIS,
                                       which the eligibility reads in place of early_allow_q
+read_data_next             hclk       kept read data of the other registers, to which
+                                      CORE_CTRL adds one term ahead of hrdata[0]
 =========================  =========  ==========================================================
 
 The bit enters the pick only at the output of each group's early_allow_q.
@@ -1618,9 +1620,13 @@ The D input of that flop is the LSU port's view of the load-return buffer's
 room a cycle ahead, which lies on the load-return port's path, and it stays
 as the ECO revision has it. The gate's other input comes from a register and
 joins the eligibility beside the base pick's candidate, which arrives far
-later, so the gate costs no critical path. early_allow_open is a kept net, so
-synthesis leaves the gate as a point that the revision's patch can bind to a
-spare cell. The commit register is not gated, so an early op that fired in
+later, so the gate costs no critical path. early_closed is a kept net, so
+synthesis leaves the gate as a point, and the patch takes it for the output
+of early_allow_q in the ECO revision (section 14.5). A gate after the whole
+eligibility cost 133.5 ps at SS in a first layout, because the base pick's
+candidate then passed two spare gates. In the same way the read data of the
+other registers is a kept net, and CORE_CTRL joins it in one term ahead of
+hrdata[0], so the patch does not rebuild the read select. The commit register is not gated, so an early op that fired in
 the cycle before the bit arrives still commits. The assertion
 early_off_no_fire checks in every testbench run that no early op fires and
 no R-stage gate opens for one while the pick sees the bit set. The change
@@ -1692,3 +1698,35 @@ next one, a bit that hresetn leaves or that the core's reset clears, a write
 taken whatever hsize says, and a disable that also cancels the commit of an
 early op, which sends the op's request twice. With the gate removed, the
 assertion early_off_no_fire stops the hazards, workload and both reset runs.
+
+14.5 Flow
+---------
+
+``make metal`` builds the revision from the routed ECO revision in
+build/metal, and no cell is added, moved, resized or removed.
+
+* The patched copy is synthesized, and ``scripts/eco_patch.py`` computes the
+  patch against the ECO revision's final netlist as for the ECO (section
+  12.3). The points file eco/metal_points.txt takes the output of each
+  group's early_allow_q in the ECO revision for the kept net early_closed of
+  the new netlist, so the patch moves that register's readers to the new
+  gate and leaves the eligibility behind it as it is.
+* The patch is mapped onto the spare kinds alone (INV, NAND2, NOR2, AOI22,
+  OAI22, XOR2, BUF and the scan flop), any spare input tied to the island's
+  ties, and the mapped gates are proved equal to the computed ones. The step
+  fails if the patch would take more than half of the free spares of one
+  kind.
+* ``flow/metal.tcl`` binds each flop to the nearest free spare flop on a leaf
+  of its own clock and each gate to the nearest free spare of its kind, at
+  the centre of the pins it connects, worked out again after each choice. A
+  net that a bound spare drives to sinks more than 80 um apart, or to six
+  or more, passes a free spare buffer near each far group of sinks. The
+  readers of each kept net move to the new net, a flop's scan input aside,
+  and only the nets whose pins changed are routed again, by incremental
+  global and detailed routing.
+* ``scripts/compare_wiring.py`` compares the final DEF with the ECO
+  revision's layer by layer and fails on a changed cell, a changed special
+  net or any shape on M8, V8 or M9.
+* The revision's synthesis is proved against the patched RTL, and its final
+  netlist against that synthesis register by register, each bound spare
+  flop under its register's name.

@@ -113,9 +113,11 @@ scheme = "synchroniser"
 from   = ["u_ahb_regs.stored_thread_enable*"]
 reason = "thread enables, quasi-static, each bit through its own two-flop synchronizer into core_clk"
 
+# The stored bit is the spare flop that the binding gives
+# u_ahb_regs.stored_early_disable (build/metal/flow/spare_map.txt).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_regs.stored_early_disable*"]
+from   = ["spare_27_flop_1"]
 reason = "early pick disable, quasi-static, through a two-flop synchronizer into core_clk"
 
 [[crossing]]
