@@ -100,15 +100,16 @@ endef
 # eq_paired_run,FOLDER,NETLIST,SYNTHESIZED[,MAP]: NETLIST against the
 # synthesized netlist it was patched to match, register by register (the
 # ECO and the metal-only revision); MAP gives the spare flops that a fix
-# took the names of their registers
+# took the names of their registers. Register names lose the ending that
+# synthesis chose, which two syntheses of one register may choose apart.
 define eq_paired_run
 	@echo "equivalence: $(2) against $(3), register by register"
 	@rm -rf $(1)
 	@mkdir -p $(1)/in
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
-	  < $(3) > $(1)/in/ref.v
+	  --register-stems < $(3) > $(1)/in/ref.v
 	@python3 scripts/compare_copy.py $(TOP) --port scan_out $(addprefix --cell ,$(EQ_DROP_CELLS)) \
-	  --unused-spares $(addprefix --rename ,$(4)) < $(2) > $(1)/in/net.v
+	  --unused-spares $(addprefix --rename ,$(4)) --register-stems < $(2) > $(1)/in/net.v
 	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBS))))|" \
 	    tools/eqcheck_paired.yaml > $(1)/job.yaml
