@@ -23,6 +23,7 @@ parser.add_argument("--port", action="append", default=[])
 parser.add_argument("--cell", action="append", default=[])
 parser.add_argument("--unused-spares", action="store_true")
 parser.add_argument("--rename")
+parser.add_argument("--register-stems", action="store_true")
 options = parser.parse_args()
 text = sys.stdin.read()
 
@@ -44,6 +45,20 @@ if options.rename:
         if count != 1:
             sys.exit(f"compare_copy.py: no instance {old} to rename")
         renamed += 1
+
+# Register names lose the ending that synthesis gave them ($_DFF_P_,
+# $_SDFF_PP0_ ..), which two syntheses of one register may choose
+# differently, so that a register pairs with its namesake.
+stems = 0
+if options.register_stems:
+    declaration = re.compile(r'^([ \t]*\w+[ \t]+)\\(\S+?)\$_[A-Z0-9_]+_ ', re.M)
+
+    def stem(match):
+        global stems
+        stems += 1
+        return match.group(1) + '\\' + match.group(2) + ' '
+
+    text = declaration.sub(stem, text)
 
 # cells without function
 removed = 0
@@ -130,4 +145,4 @@ for port in options.port:
 
 sys.stdout.write(text[:body_start] + body + text[body_end:])
 print(f"compare_copy.py: {len(options.port)} ports made internal, {removed} instances removed, "
-      f"{spares_removed} unused spare cells removed, {renamed} renamed", file=sys.stderr)
+      f"{stems} register endings removed, {spares_removed} unused spare cells removed, {renamed} renamed", file=sys.stderr)
