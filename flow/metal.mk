@@ -151,3 +151,16 @@ metal-views: $(METAL_FLOW)/5_route.odb
 .PHONY: metal-bench
 metal-bench: $(METAL_DESIGN)
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench --out build/signoff/metal-bench
+
+# ----------------------------------------------------------------------------
+# Port and pick paths against the ECO revision
+# ----------------------------------------------------------------------------
+# The worst setup path at SS from each load-return port and through the
+# pick, on the ECO revision and on the metal-only revision.
+.PHONY: metal-paths
+metal-paths: $(ECO_FLOW)/6_final.odb $(METAL_FLOW)/6_final.odb
+	PATHS_DB=$(ECO_FLOW)/6_final.odb PATHS_SPEF=$(ECO_FLOW)/6_final.spef \
+	  PATHS_OUT=$(METAL_DIR)/paths_eco.txt $(PNR) flow/eco_paths.tcl > $(METAL_DIR)/paths_eco.log 2>&1
+	PATHS_DB=$(METAL_FLOW)/6_final.odb PATHS_SPEF=$(METAL_FLOW)/6_final.spef \
+	  PATHS_OUT=$(METAL_DIR)/paths_metal.txt $(PNR) flow/eco_paths.tcl > $(METAL_DIR)/paths_metal.log 2>&1
+	@echo "ECO revision:"; cat $(METAL_DIR)/paths_eco.txt; echo "metal-only revision:"; cat $(METAL_DIR)/paths_metal.txt
