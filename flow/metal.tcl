@@ -533,6 +533,7 @@ foreach name $order {
         error "metal: no free spare buffer left for [$net getName]"
       }
       set buffer_free [lsearch -all -inline -not -exact $buffer_free $best]
+      dict set free_spares BUFx2_ASAP7_75t_R $buffer_free
       set buffered [odb::dbNet_create $block "metal.buffer_$buffers_used"]
       metal_connect $best A $net
       metal_connect $best Y $buffered
