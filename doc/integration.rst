@@ -6,19 +6,22 @@
 Nosing-EXU Integration Notes
 ############################
 
-Nosing-EXU is delivered as one hardened block, nosing_exu, in two revisions:
-the base, and the ECO revision that bypasses load data to the base address of
-a dependent load or store (Nosing-EXU Specification, section 12). Both have the
-same outline, pins, macros, power grid and clock tree. This document gives what
+Nosing-EXU is delivered as one hardened block, nosing_exu, in three
+revisions: the base, the ECO revision that bypasses load data to the base
+address of a dependent load or store (Nosing-EXU Specification, section 12),
+and the metal-only revision that adds a bit to turn that bypass off (section
+14). All three have the same outline, pins, macros, power grid and clock tree,
+and the metal-only revision has the ECO revision's cells in the same places. This document gives what
 the engineer who places the block in the core needs beyond the Nosing-EXU
 Interface, which specifies the ports and registers.
 
 1 Views
 =======
 
-``make views`` writes the views of the base into ``build/views/base``, and
-``make eco-views`` those of the ECO revision into ``build/views/eco``;
-``make signoff`` writes both. Table 1 lists them. Netlists,
+``make views`` writes the views of the base into ``build/views/base``,
+``make eco-views`` those of the ECO revision into ``build/views/eco`` and
+``make metal-views`` those of the metal-only revision into
+``build/views/metal``; ``make signoff`` writes all three. Table 1 lists them. Netlists,
 GDS and SPEF are built and never kept in the repository.
 
 =========================  =============================  ===========================================================
@@ -173,9 +176,14 @@ of odd length returns its input inverted.
 ========  ====================  ====================
 Chains    Base                  ECO revision
 ========  ====================  ====================
-0 to 10   910 or 911 flops      910 to 912 flops
-11        342 flops             342 flops
+0 to 10   914 or 915 flops      914 to 917 flops
+11        348 flops             348 flops
 ========  ====================  ====================
+
+The lengths include the base's spare flops (Nosing-EXU Specification,
+section 10.9), 50 on core_clk and 6 on hclk, and no chain ends on one. The
+metal-only revision's chains are the ECO revision's, with four spare flops
+now in use as registers.
 
 9 The ECO revision
 ==================
@@ -201,12 +209,12 @@ as follows (Nosing-EXU Interface, section 5.5):
 * In the commit cycle the group picks no op except a further early op.
 
 The port budgets are those of the base. On the routed ECO revision the worst
-path from lsu<g>_load_valid and lsu<g>_load_tag keeps +26.8 ps at SS in the
-layout tool's timing of eco-7, and sign-off found +23.8 ps for the whole
-revision (eco-signoff-5), on a path inside the pick.
+path from lsu<g>_load_valid and lsu<g>_load_tag keeps +26.0 ps at SS in the
+layout tool's timing of eco-12, and sign-off found +18.1 ps for the whole
+revision (eco-signoff-7), on a path inside the pick.
 The ECO revision's timing models hold the arcs of its routed layout.
 
-The ECO revision adds 1,431 cells, 4 of them flops, so its views
+The ECO revision adds 1,728 cells, 4 of them flops, so its views
 differ from the base's in the netlist, the parasitics, the timing models and
 the GDS. The abstracts have the same pins and M7 obstructions, and their
 obstructions on the lower layers follow each revision's routing.
@@ -232,6 +240,12 @@ comes back. Software that keeps the early pick off therefore writes
 CORE_CTRL again after every hresetn, as it writes THREAD_EN again after one.
 A core_rst_n alone leaves CORE_CTRL as it was, and the setting holds through
 the core's reset.
+
+The revision is built on the ECO revision's spare cells and changes wires
+and vias on M1 to M7 alone, so its cells, places, pins, clock tree and power
+grid are the ECO revision's. Its views differ from the ECO revision's in the
+netlist, the parasitics, the timing models and the GDS, and its abstract has
+the same pins and M7 obstructions.
 
 11 Estimates
 ============

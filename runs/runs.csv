@@ -65,3 +65,7 @@ eco-9 eco-8 with a 25 ps repair margin at placement,detailed route,59289,56.70,-
 eco-10 eco-9 with post-route Vt swaps on failing paths,detailed route,59289,56.70,5.9,0.0,6.4,0 (1 gcell over adjusted capacity),0,22844,spare_cells.rst
 eco-11 eco-10 with early_allow kept in the ECO RTL,detailed route,59081,56.62,-44.8,-698.0,6.2,not read,0,22844,spare_cells.rst
 eco-12 eco-10 with the ECO flow naming RTL-named nets plainly,detailed route,59289,56.70,5.9,0.0,6.4,0 (1 gcell over adjusted capacity),0,22844,spare_cells.rst
+metal-1 metal-only patch with the eligibility gated after its terms,detailed route,59289,56.70,-230.7,-9812.4,6.4,not read,0,22844,metal_revision.rst
+metal-2 metal-1 with the read data kept and spare buffers,detailed route,59289,56.70,-133.5,-16432.1,6.4,not read,0,22844,metal_revision.rst
+metal-3 metal-2 with early_closed named for early_allow_q's output,stopped at binding,59289,,,,,,,22844,metal_revision.rst
+metal-4 metal-3 with the alias names translated back,detailed route,59289,56.70,6.2,0.0,6.4,not read,0,22844,metal_revision.rst
