@@ -1250,6 +1250,17 @@ clock tree and M8 to M9 unchanged, 3 cells moved and load-to-address 2. The
 ECO's proofs pass: its synthesis equals the patched RTL, and its final
 netlist equals its synthesis register by register.
 
+On the base with spare cells (route-11) the patch holds 805 gates and four
+flops. Its routed layout first missed setup at SS by 11.3 ps on one path of
+the ECO's operand-A select, whose routed wires came out 21 ps slower than the
+placed estimate. With the repair margin and the post-route round of section
+12.3 (eco-12), 22 base cells moved, 275 were resized, 9 of them to a faster
+Vt after routing, and 3,805 nets were routed again. Sign-off of eco-12
+(eco-signoff-7) gave SIGNOFF PASS: setup +18.1 ps at SS, hold +5.5 ps at FF,
+the frozen items unchanged, 22 cells moved and load-to-address 2. Its
+mutation run catches mutant 19 with the data of an early store (section
+13.5), and the ECO's proofs pass.
+
 The first ECO revision, with its early wake-up as OR terms on the pick's
 outputs, gave the following figures. Its patch was far larger than the 150
 cells planned. Synthesis built the logic that reads the pick's issue and
@@ -1411,10 +1422,12 @@ The points of the pick's own candidate and issue (section 12.4) then
 changed synthesis again (route-8, signoff-6, and route-9 with issue_slot).
 signoff-7 failed the crossings of route-9, where a scan chain ended on a
 synchronizer's first stage; the scan stitch had missed the stage's escaped
-name. The base with that fix (route-10) was signed off in signoff-8. Every
-other run from signoff-2 on gave SIGNOFF PASS with no pending item. The run
-table and the run records under runs/ hold the figures and verdict lines of
-these runs. Table 35 gives the results of signoff-8.
+name. The base with that fix (route-10) was signed off in signoff-8. The
+spare cells of section 10.9 then changed the layout (route-11), which was
+signed off in signoff-9. Every other run from signoff-2 on gave SIGNOFF PASS
+with no pending item. The run table and the run records under runs/ hold the
+figures and verdict lines of these runs. Table 35 gives the results of
+signoff-9.
 
 =====================  =================================================================  =================
 Check                  Result                                                             Limit
@@ -1427,24 +1440,25 @@ Equivalence            final netlist proved equal to the synthesized netlist and
 Coverage               lines 98.97%, branches 98.23%                                      at least 90%
 Mutants                29 of 30 caught, control mutants 20 of 20                          85%, 70%
 Clock crossings        282 crossing bits, every one listed with its scheme
-Setup, func, SS        +42.7 ps                                                           0 ps
-Setup, shift, SS       +966.2 ps                                                          0 ps
-Hold, func, SS         +26.4 ps                                                           0 ps
-Hold, func, FF         +6.3 ps                                                            0 ps
-Port-register skew     10.9 ps                                                            58.8 ps
-Clock slew             32.5 ps                                                            60 ps
-Cells                  48,389 synthesized, 57,349 placed, 55.9% utilization
+Setup, func, SS        +35.4 ps                                                           0 ps
+Setup, shift, SS       +921.0 ps                                                          0 ps
+Hold, func, SS         +25.5 ps                                                           0 ps
+Hold, func, FF         +5.6 ps                                                            0 ps
+Port-register skew     15.9 ps                                                            58.8 ps
+Clock slew             34.0 ps                                                            60 ps
+Cells                  48,389 synthesized, 57,561 placed, 56.0% utilization
 Routing                no violation, open or short, none above M7
 DRC                    no marker beyond the rules that stock blocks break too
 LVS                    no open or short
-Power at TT            135.7 mW on the workload run (estimate, section 10.8)
+Power at TT            135.8 mW on the workload run (estimate, section 10.8)
 Static IR drop         2.76% (19.3 mV) (estimate, section 10.8)                           3%
 =====================  =================================================================  =================
 
 On its own layout signoff-1 gave +27.4 ps of setup slack at SS and +5.5 ps of
 hold slack at FF, signoff-2 on the layout of run route-4 gave +45.4 ps and
 +4.2 ps, signoff-4 on route-6 gave +39.8 ps and +5.2 ps, signoff-5 on route-7
-gave +48.6 ps and +6.7 ps, and signoff-6 on route-8 gave +32.7 ps and +5.9 ps.
+gave +48.6 ps and +6.7 ps, signoff-6 on route-8 gave +32.7 ps and +5.9 ps,
+and signoff-8 on route-10 gave +42.7 ps and +6.3 ps.
 
 Some things are left out or estimated, by the sign-off run's own notes. Paths
 through the macros rest on their typical-only view with a 10% derate, and power
@@ -1454,7 +1468,7 @@ gate-level simulation runs without them too. The DRC deck ran on 51 of the
 die's 252 windows. ASAP7 has no LVS deck, so LVS traced the metal and vias of
 the GDS to the cells' pins and extracted no device. DRC and LVS took the macros
 as black boxes. Equivalence was proved with scan_en at 0 and leaves the scan
-outputs out, which the scan shift simulation covers. The hold margin of +6.3 ps
+outputs out, which the scan shift simulation covers. The hold margin of +5.6 ps
 at FF is thin.
 
 13.4 Open items
