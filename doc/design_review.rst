@@ -483,14 +483,30 @@ reason for none, and the test or run that covers it.
        the port's capture, where a metal-only change cannot size anything.
      - minor
      - The bit gates the register's output side in a kept gate,
-       early_closed, and the D input stays as the ECO revision has it.
-       The ECO's port and pick paths are to be timed on the metal-only
-       layout against the ECO revision's.
+       early_closed, and the D input stays as the ECO revision has it. The
+       patch takes the register's output in the ECO revision for the kept
+       gate, so the base pick's late candidate passes no spare gate. The
+       ECO's port and pick paths are timed on the metal-only layout against
+       the ECO revision's.
      - bench runs hazards and workload (load-to-address three with the bit
        set and two with it clear, and writes that reach the core in the
-       fire cycle and in the commit cycle of an early pick), and the
-       assertion early_off_no_fire in every run
+       fire cycle and in the commit cycle of an early pick), the assertion
+       early_off_no_fire in every run, and ``make metal-paths`` on metal-4
+       against eco-12
      - the function passes in the bench check of the metal-only sign-off
-       configuration and in the four-state simulator, and fails on copies without the gate, without the
-       synchronizer or with the commit gated; the timing of the layout is
-       not yet run
+       configuration and in the four-state simulator, and fails on copies
+       without the gate, without the synchronizer or with the commit
+       gated. Every port path keeps its slack of eco-12 on metal-4, and the
+       pick's worst path goes from +5.9 to +6.2 ps. A gate after the whole
+       eligibility (metal-2) had cost 133.5 ps
+   * - Slew of a long wire from a spare flop
+     - An unbuffered wire from an X1 flop reaches the 320 ps slew limit at
+       SS at about 120 um.
+     - minor
+     - The binding passes a spare buffer near each far group of sinks of a
+       patch net that spans more than 80 um or has six sinks or more.
+     - metal-1 (no buffers) and metal-4, and the electrical check of the
+       metal-only sign-off
+     - in metal-1 the synchronizer's second stage drove 45.2 fF to both
+       groups with a slew of 508 ps. In metal-4 four spare buffers split
+       the two long nets, and the layout meets setup and hold

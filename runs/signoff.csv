@@ -41,3 +41,25 @@ nosing_exu_eco,setup_slack_ns,0.018128
 nosing_exu_eco,synth_cells,48818
 nosing_exu_eco,timed_endpoints,45380
 nosing_exu_eco,wire_length_um,517796
+nosing_exu_metal,bench_branch_redirect_cycles,4
+nosing_exu_metal,bench_cycles,6592
+nosing_exu_metal,bench_fp_adds_per_cycle,1
+nosing_exu_metal,bench_fp_muls_per_cycle,0.5
+nosing_exu_metal,bench_int_ops_per_cycle,2
+nosing_exu_metal,bench_load_to_address_cycles,2
+nosing_exu_metal,bench_load_to_address_disabled_cycles,3
+nosing_exu_metal,bench_multiply_passes,2
+nosing_exu_metal,cell_area_um2,8595.39
+nosing_exu_metal,core_area_um2,22843.7
+nosing_exu_metal,die_area_um2,23506.9
+nosing_exu_metal,excepted_endpoints,1132
+nosing_exu_metal,exceptions,8
+nosing_exu_metal,fp_mul_rate_per_pass,1
+nosing_exu_metal,hold_slack_ns,0.005548
+nosing_exu_metal,max_delays_ns,1.176
+nosing_exu_metal,period_ns,1.176
+nosing_exu_metal,power_mw,136.16
+nosing_exu_metal,setup_slack_ns,0.018135
+nosing_exu_metal,synth_cells,48740
+nosing_exu_metal,timed_endpoints,45388
+nosing_exu_metal,wire_length_um,519809
