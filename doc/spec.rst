@@ -1474,23 +1474,27 @@ at FF is thin.
 13.4 Open items
 ---------------
 
-Both revisions are signed off: the base of route-10 in signoff-8 and the ECO
-revision of eco-7 in eco-signoff-5, each with SIGNOFF PASS and no pending
-item, and the project's own checks pass on both layouts. The following is
-weak or differs from the plan:
+The three revisions are signed off: the base of route-11 in signoff-9, the
+ECO revision of eco-12 in eco-signoff-7 and the metal-only revision of
+metal-4 in metal-signoff-1, each with SIGNOFF PASS and no pending item, and
+the project's own checks pass on all three layouts. The following is weak or
+differs from the plan:
 
-* The ECO's patch holds 799 gates where about 150 cells were planned
+* The ECO's patch holds 805 gates where about 150 cells were planned
   (section 12.5).
 * The ECO costs the base's own pick paths about 100 ps at SS, against about
-  10 ps in the plan, and the ECO revision keeps +23.8 ps of setup slack at
-  SS against the base's +42.7 ps.
+  10 ps in the plan, and the ECO and metal-only revisions keep +18.1 ps of
+  setup slack at SS against the base's +35.4 ps.
 * An early op may fire in the commit cycle of another (section 12.2), which
   the reviewed structure did not allow.
-* Hold at FF keeps +6.3 ps in both revisions.
-* The ECO's testbench gained the data of an early store (section 13.5)
-  after eco-signoff-5 and release 1.1. Sign-off's mutation run with it
-  catches mutant 19, and its lock, design and bench checks pass on the ECO
-  sources, but no whole sign-off of the ECO revision has run with it.
+* Hold at FF keeps +5.6 ps in the base and +5.5 ps in the other revisions.
+* No mutant of sign-off's draws falls in the metal-only revision's new
+  logic (section 14.6), which faulted copies of its RTL test instead.
+* The synchronizer of EARLY_DIS took two spare flops about 25 um apart,
+  where a synchronizer's stages usually sit side by side.
+* The ECO script leaves unused spares out of the base netlist; a spare that
+  a fix has wired in stays, but a fix on top of the metal-only revision has
+  not been tried.
 
 13.5 ECO testbench
 ------------------
@@ -1744,3 +1748,42 @@ build/metal, and no cell is added, moved, resized or removed.
 * The revision's synthesis is proved against the patched RTL, and its final
   netlist against that synthesis register by register, each bound spare
   flop under its register's name.
+
+14.6 Result
+-----------
+
+The patch holds 20 gates and the four flops, and maps onto 37 spare gates
+(11 inverters, 13 NAND2, 10 NOR2 and 3 AOI22). The binding added 4 spare
+buffers on two long nets, so 45 of the 364 spares are in use. The decode and
+the bit took the two flops of an hclk island beside the register block, and
+the synchronizer two core_clk flops of the middle band, about 25 um apart.
+92 nets were routed again and the router changed the wiring of 5 more, on M1
+to M7 and V1 to V6, with M8, V8 and M9 unchanged (run record The metal-only
+revision). Table 41 gives the sign-off of the revision's layout (metal-4) in
+metal-signoff-1, beside that of the ECO revision.
+
+=========================  ==================================  ==================================
+Check                      ECO revision (eco-signoff-7)        Metal-only revision (metal-signoff-1)
+=========================  ==================================  ==================================
+Verdict                    SIGNOFF PASS                        SIGNOFF PASS
+Setup, func, SS            +18.1 ps                            +18.1 ps
+Hold, func, FF             +5.5 ps                             +5.5 ps
+Frozen                     ports, pins, pin order, outline,    the same, and placement, the base
+                           clock tree, M8 to M9 unchanged      layers and M8 to M9 unchanged
+Cells added, moved,        1,728, 22, 275, 0                   0, 0, 0, 0
+resized, removed
+Load to address            2                                   2, and 3 with EARLY_DIS set
+Clock crossings            282 bits                            283 bits
+Coverage                   99.01% lines, 98.23% branches       99.01% lines, 98.23% branches
+Mutants                    29 of 30, 20 of 20                  29 of 30, 20 of 20
+Power at TT (estimate)     136.3 mW                            136.2 mW
+Static IR drop (estimate)  2.76%                               2.76%
+=========================  ==================================  ==================================
+
+The ECO's port paths and the pick's paths keep their slack of the ECO
+revision within 2 ps in the layout's own timing (``make metal-paths``), so
+the gate on early_allow_q's output costs no critical path. Both proofs of
+the revision pass, and its own checks (M7 reservation, abstract, frozen
+macros and grid, wiring by layer, scan shift through every chain, four-state
+reset run) pass on metal-4. No mutant of sign-off's draws falls in the new
+logic. The faulted copies of section 14.4 cover it instead.
