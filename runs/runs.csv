@@ -70,3 +70,5 @@ metal-2 metal-1 with the read data kept and spare buffers,detailed route,59289,5
 metal-3 metal-2 with early_closed named for early_allow_q's output,stopped at binding,59289,,,,,,,22844,metal_revision.rst
 metal-4 metal-3 with the alias names translated back,detailed route,59289,56.70,6.2,0.0,6.4,not read,0,22844,metal_revision.rst
 metal-signoff-1 whole sign-off of metal-4,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,metal_revision.rst
+eco-signoff-7 whole sign-off of eco-12,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,spare_cells.rst
+eco-signoff-6 whole sign-off of eco-10 (stopped after slack passed),sign-off (stopped),59289,56.70,,,,,,22844,spare_cells.rst

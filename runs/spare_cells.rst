@@ -135,3 +135,32 @@ net that synthesis named from the RTL its own name, so the ECO revision's
 kept eligibility nets (early_eligible, dont_touch in the ECO RTL) carry the
 same names as in the metal-only revision's synthesis, and the metal-only
 patch rebuilds only their logic.
+
+5 ECO revision signed off again
+===============================
+
+eco-12 is eco-10 with the new names, and it came out with the same timing.
+A later rebuild of it gave the DEF that eco-signoff-7 read, byte for byte.
+eco-signoff-7 gave SIGNOFF PASS with every spare unused. Table 4 gives the
+ECO revision before and after the spares.
+
+=====================  =====================  =====================
+Figure                 eco-7, eco-signoff-5   eco-12, eco-signoff-7
+=====================  =====================  =====================
+gates of the patch     799                    805
+cells added            1,431                  1,728
+cells moved            3                      22 (limit 575)
+cells resized          11                     275
+nets routed again      2,802                  3,805
+setup at SS            +23.8 ps               +18.1 ps
+hold at FF             +6.3 ps                +5.5 ps
+hold at SS             +26.3 ps               +25.1 ps
+mutants                28 of 30, 20 of 20     29 of 30, 20 of 20
+verdict                SIGNOFF PASS           SIGNOFF PASS
+=====================  =====================  =====================
+
+The mutation run of eco-signoff-7 catches mutant 19 with the data of an
+early store (Nosing-EXU Specification, section 13.5); the one survivor is
+the base's mutant 21, which section 13.1 argues. A first whole run on eco-10
+(eco-signoff-6) was stopped after its timing passed, once the ECO was to be
+rebuilt for the metal-only revision.
