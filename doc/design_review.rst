@@ -418,12 +418,16 @@ reason for none, and the test or run that covers it.
        unused spares off the candidate's copy, with the reason in their job
        files, and an unused spare flop stays there as a buffer on its chain.
      - the placed netlist's proof (``make equivalence``) on route-11, both
-       ECO proofs (``make eco-equivalence``) on eco-10, the metal-only
-       revision's proofs, and a rebuild of all three revisions from a clean
-       checkout (``make signoff``)
+       ECO proofs (``make eco-equivalence``) on eco-12, the metal-only
+       revision's proofs (``make metal-equivalence``), and rebuilds of all
+       three revisions from clean checkouts
      - placed netlist equivalent with 364 unused spares taken off; both ECO
-       proofs pass on eco-10. The ECO script first stopped on a hold buffer
-       whose driver was a dropped spare flop, which is now fixed
+       proofs pass on eco-12 and both metal-only proofs on metal-4. The ECO
+       script first stopped on a hold buffer whose driver was a dropped
+       spare flop, which is now fixed. From clean checkouts, make-signoff-3
+       rebuilt the base and the ECO revision byte for byte and passed the
+       ECO's proofs, and release-metal-1 rebuilt all three revisions byte
+       for byte and passed the metal-only proofs
    * - MR-2 The spares' ties meet the tie repair, and the spares break the
        utilization band
      - The islands exist before the scan stitch, so the tie repair of the
