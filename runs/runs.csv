@@ -72,3 +72,5 @@ metal-4 metal-3 with the alias names translated back,detailed route,59289,56.70,
 metal-signoff-1 whole sign-off of metal-4,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,metal_revision.rst
 eco-signoff-7 whole sign-off of eco-12,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,spare_cells.rst
 eco-signoff-6 whole sign-off of eco-10 (stopped after slack passed),sign-off (stopped),59289,56.70,,,,,,22844,spare_cells.rst
+make-signoff-3 make signoff RELEASE=1 from a clean checkout of a0c096a,sign-off of the base (release); ECO run stopped for memory,57561,56.04,35.4,0.0,5.6,0,0,22844,release_1_2.rst
+release-metal-1 clean checkout of 6b260cc brought to 79f81f0: three revisions rebuilt; ECO and metal-only release runs,sign-off of the ECO and metal-only revisions (release),59289,56.70,18.1,0.0,5.5,0,0,22844,release_1_2.rst

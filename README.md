@@ -74,6 +74,30 @@ islands about 25 um apart; and an early op may fire in the commit cycle of
 another, which the reviewed structure did not allow (specification, section
 13.4).
 
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, which changes only
+documents and records after commit 79f81f0. All three revisions are signed
+off and released (`runs/release_1_2.rst`).
+
+- From clean checkouts with an empty build folder and environment, the base,
+  the ECO revision and the metal-only revision were rebuilt byte for byte the
+  same as the ones signed off here (runs make-signoff-3 and release-metal-1).
+- With the release bars (`signoff run --release`), under which no item may
+  be open and every main figure must match `runs/signoff.csv`: the base gave
+  SIGNOFF PASS (28 passed) in make-signoff-3, and the ECO revision
+  (30 passed) and the metal-only revision (30 passed) SIGNOFF PASS in
+  release-metal-1. Every own check and view check passed.
+- make-signoff-3 (`make signoff RELEASE=1` on commit a0c096a) ran outside the
+  project's folder, so its lock check had nothing to compare, and its ECO run
+  was stopped for want of memory beside two other sign-off runs; the ECO's
+  release run was then made in release-metal-1.
+- Open after 1.2: the items of the status above.
+
+Release 1.1 (commit c26b7ad) held the base and the deferred-commit ECO
+revision, and release 1.0 (commit 881a306) the base with the first ECO
+revision open (`runs/release_1_1.rst`, `runs/release_1_0.rst`).
+
 ## Building and testing
 
 The project needs the machine's EDA tools, among them the sign-off command
