@@ -48,9 +48,26 @@ set_keep_registers
 # Modules stay apart for reports and for placement by module, while logic
 # is optimized across their borders. The netlist is written flat, with each
 # cell named by the path of its module. The pick keeps its borders: logic
-# moved across them took the names of its kept nets with it.
+# moved across them took the names of its kept nets with it. A build
+# without ECO points (SYNTH_POINTS empty) keeps neither.
+set eco_points {}
+if {$::env(SYNTH_POINTS) ne ""} {
+  set points_file [open $::env(SYNTH_POINTS)]
+  foreach line [split [read $points_file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend eco_points $line
+    }
+  }
+  close $points_file
+  if {[llength $eco_points] == 0} {
+    error "ECO points: $::env(SYNTH_POINTS) names none"
+  }
+}
 set_keep_hierarchy -all -across
-set_keep_hierarchy exu_pick
+if {[llength $eco_points]} {
+  set_keep_hierarchy exu_pick
+}
 
 read_rtl -top $top $sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -66,10 +83,6 @@ read_sdc -read_dir /opt/signoff $sdc
 # pick_issue for the pick's own readers, and each pair gets gates of its
 # own. The completion slots that the pick's issue claims (issue_slot) are
 # kept too. Each point must match here and stand in the written netlist.
-set eco_points {
-  pick_thread issue_valid raddr_b ren_b src1_select src2_select early_a
-  pick_cand pick_issue issue_slot
-}
 set eco_nets {}
 foreach name $eco_points {
   set nets [get_nets -quiet -hierarchical [list $name $name\[* *.$name *.$name\[*]]
@@ -78,7 +91,9 @@ foreach name $eco_points {
   }
   lappend eco_nets {*}$nets
 }
-set_dont_touch $eco_nets
+if {[llength $eco_nets]} {
+  set_dont_touch $eco_nets
+}
 puts "ECO points: [llength $eco_nets] nets kept"
 
 # ----------------------------------------------------------------------------

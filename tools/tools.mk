@@ -41,21 +41,24 @@ SYNTH = gatesyn
 
 .PHONY: equivalence equivalence-fails sim
 
-# synth_run,FOLDER,SOURCES: one synthesis into FOLDER, used by the base and
-# by the ECO's patched copy (flow/eco.mk)
+# synth_run,FOLDER,SOURCES[,POINTS,SDC]: one synthesis into FOLDER, used by
+# the base and by the patched copies (flow/eco.mk, flow/metal.mk,
+# flow/fast.mk). POINTS is the file of kept ECO points, none if empty; SDC
+# defaults to the 850 MHz functional constraints.
 define synth_run
 	@echo "synthesis: $(TOP) in $(1)"
 	@mkdir -p $(1)
 	@rm -rf $(1)/stages
 	@SYNTH_LIBS="$(strip $(SLOW_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" SYNTH_THREADS=$(THREADS) \
-	  $(SYNTH) tools/synth.tcl $(TOP) $(1) $(FUNC_SDC) $(2) \
+	  SYNTH_POINTS="$(3)" \
+	  $(SYNTH) tools/synth.tcl $(TOP) $(1) $(or $(4),$(FUNC_SDC)) $(2) \
 	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(1)/synth.log
 	@cat $(1)/mix.txt
 endef
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
-	$(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
+	$(call synth_run,$(SYNTH_DIR),$(RTL_FILES),$(SYNTH_POINTS))
 
 # ----------------------------------------------------------------------------
 # Place and route
