@@ -21,7 +21,10 @@ SIM_FILES := $(RTL_FILES) rtl/macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_
 # ----------------------------------------------------------------------------
 SYNTH_DIR      := build/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
-SYNTH_STAMP    := $(shell scripts/stamp.sh $(SYNTH_DIR)/inputs.stamp $(RTL_FILES) constraints/*.sdc tools/synth.tcl)
+# ECO points kept by synthesis and the floorplan of the 850 MHz revisions
+SYNTH_POINTS   := flow/points/synthesis.txt
+SYNTH_STAMP    := $(shell scripts/stamp.sh $(SYNTH_DIR)/inputs.stamp $(RTL_FILES) constraints/*.sdc tools/synth.tcl \
+                    $(SYNTH_POINTS))
 PLACED_NETLIST ?= build/flow/3_place.v
 PLACED_DEF     ?= build/flow/3_place.def
 FINAL_DEF      ?= build/flow/6_final.def
@@ -34,6 +37,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/fast.mk
 include flow/views.mk
 
 synth: $(SYNTH_NETLIST)

@@ -43,10 +43,10 @@ eco-src: $(ECO_DESIGN)
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 ECO_SYNTH_STAMP := $(shell scripts/stamp.sh $(ECO_SYNTH_DIR)/inputs.stamp $(ECO_SRC_STAMP) \
-                     constraints/*.sdc tools/synth.tcl)
+                     constraints/*.sdc tools/synth.tcl $(SYNTH_POINTS))
 
 $(ECO_NETLIST): $(ECO_DESIGN) $(ECO_SYNTH_STAMP)
-	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_POINTS))
 
 eco-synth: $(ECO_NETLIST)
 

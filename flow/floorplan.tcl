@@ -237,7 +237,13 @@ foreach inst [$block getInsts] {
 # Pins
 # ============================================================================
 
-source [file dirname [info script]]/pins.tcl
+# A drop-in grade takes the released block's pins from FLOW_PIN_DEF.
+if {[info exists ::env(FLOW_PIN_DEF)] && $::env(FLOW_PIN_DEF) ne ""} {
+  source [file dirname [info script]]/pins_copy.tcl
+  copy_pins $block $::env(FLOW_PIN_DEF)
+} else {
+  source [file dirname [info script]]/pins.tcl
+}
 
 # ============================================================================
 # M7 reservation
@@ -281,10 +287,22 @@ source [file dirname [info script]]/pdn.tcl
 # Synthesis keeps these nets under their names for the ECO (Nosing-EXU
 # Specification, section 12). Their drivers are kept as well, so that
 # repair neither removes nor restructures the gate behind each name; the
-# loads may still be buffered. Each point must be found.
-set eco_points {pick_thread issue_valid raddr_b ren_b src1_select src2_select {g_group\[[01]\]\.u_ipipe\.early_a}
-                {u_pick\.g_group\[[01]\]\.pick_cand} {u_pick\.g_group\[[01]\]\.pick_issue}
-                {u_pick\.g_group\[[01]\]\.issue_slot}}
+# loads may still be buffered. Each point must be found. The list is set
+# per build by FLOW_POINTS; the 900 MHz grade keeps none.
+set eco_points {}
+if {$::env(FLOW_POINTS) ne ""} {
+  set points_file [open $::env(FLOW_POINTS)]
+  foreach line [split [read $points_file] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend eco_points $line
+    }
+  }
+  close $points_file
+  if {[llength $eco_points] == 0} {
+    error "floorplan: $::env(FLOW_POINTS) names no ECO point"
+  }
+}
 set eco_kept [dict create]
 foreach net [$block getNets] {
   set name [string map {\\ {}} [$net getName]]

@@ -44,10 +44,10 @@ metal-src: $(METAL_DESIGN)
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 METAL_SYNTH_STAMP := $(shell scripts/stamp.sh $(METAL_SYNTH_DIR)/inputs.stamp $(METAL_SRC_STAMP) \
-                       constraints/*.sdc tools/synth.tcl)
+                       constraints/*.sdc tools/synth.tcl $(SYNTH_POINTS))
 
 $(METAL_NETLIST): $(METAL_DESIGN) $(METAL_SYNTH_STAMP)
-	$(call synth_run,$(METAL_SYNTH_DIR),$(METAL_RTL_FILES))
+	$(call synth_run,$(METAL_SYNTH_DIR),$(METAL_RTL_FILES),$(SYNTH_POINTS))
 
 metal-synth: $(METAL_NETLIST)
 
