@@ -353,7 +353,7 @@ estimate_parasitics -placement
 set hold_margin 5
 
 repair_design
-repair_timing -setup
+flow_repair_setup $cts_setup_margin
 
 lassign [flow_repair_hold $hold_margin] hold_buffers macro_hold_buffers
 detailed_placement

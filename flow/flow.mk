@@ -8,12 +8,18 @@
 FLOW_BUILD   ?= build/flow
 FLOW_NETLIST ?= build/synth/nosing_exu.v
 FLOW_SDC     ?= constraints/func.sdc
+# ECO points whose drivers the floorplan keeps; empty for none
+FLOW_POINTS  ?= flow/points/floorplan.txt
+# DEF whose signal pins a drop-in grade copies; empty to place them
+FLOW_PIN_DEF ?=
+# stage settings of a grade; empty for the flow's own
+FLOW_SETTINGS ?=
 # Layout results repeat exactly only at one thread count, so it is pinned.
 FLOW_THREADS := 4
 OPENROAD     ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 KLAYOUT      ?= klayout -zz
 
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_THREADS FLOW_POINTS FLOW_PIN_DEF FLOW_SETTINGS
 
 FLOW_LOGS   := $(FLOW_BUILD)/logs
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
@@ -24,13 +30,14 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 # Each stamp is rewritten only when the content of its inputs changes, so a
 # stage redoes on content, not on dates. The stamps are made after the
 # netlist, which may be rebuilt in the same call.
-FLOW_FLOORPLAN_INPUTS   := $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/floorplan.tcl \
-                           flow/pins.tcl flow/taps.tcl flow/pdn.tcl
+FLOW_FLOORPLAN_INPUTS   := $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl $(FLOW_SETTINGS) flow/floorplan.tcl \
+                           flow/pins.tcl flow/taps.tcl flow/pdn.tcl $(FLOW_POINTS) \
+                           $(if $(FLOW_PIN_DEF),flow/pins_copy.tcl $(FLOW_PIN_DEF))
 FLOW_SCAN_INPUTS        := flow/setup.tcl flow/scan_swap.tcl
-FLOW_PLACE_INPUTS       := $(FLOW_SDC) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+FLOW_PLACE_INPUTS       := $(FLOW_SDC) flow/setup.tcl $(FLOW_SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                            flow/reports.tcl
 FLOW_IMAGE_INPUTS       := flow/image.tcl
-FLOW_LATE_INPUTS        := $(FLOW_SDC) constraints/common.sdc flow/setup.tcl flow/clock_report.tcl \
+FLOW_LATE_INPUTS        := $(FLOW_SDC) $(dir $(FLOW_SDC))common.sdc flow/setup.tcl $(FLOW_SETTINGS) flow/clock_report.tcl \
                            flow/stage_report.tcl
 FLOW_CTS_INPUTS         := $(FLOW_LATE_INPUTS) flow/cts.tcl flow/repair.tcl
 FLOW_ROUTE_INPUTS       := $(FLOW_LATE_INPUTS) flow/route.tcl flow/repair.tcl

@@ -20,8 +20,11 @@ spare_islands $block
 source [file dirname [info script]]/scan_stitch.tcl
 
 # pins follow the placed logic; their edge regions, groups and the free
-# east edge are kept in the database from the floorplan
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# east edge are kept in the database from the floorplan. A drop-in grade
+# keeps the pins that its floorplan copied.
+if {![info exists ::env(FLOW_PIN_DEF)] || $::env(FLOW_PIN_DEF) eq ""} {
+  place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers and tie cells
@@ -90,6 +93,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+if {$place_setup_margin ne ""} {
+  flow_repair_setup $place_setup_margin
+}
 detailed_placement
 check_placement -verbose
 global_connect

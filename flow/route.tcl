@@ -40,7 +40,7 @@ set hold_margin 5
 
 global_route -start_incremental
 repair_design
-repair_timing -setup
+flow_repair_setup $route_setup_margin
 lassign [flow_repair_hold $hold_margin] hold_buffers macro_hold_buffers
 detailed_placement
 set_thread_count 8

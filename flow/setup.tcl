@@ -168,3 +168,24 @@ proc flow_load {odb} {
   flow_set_dont_use
   flow_set_layers
 }
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+# Setup repair margins in ps. An empty placement margin means no setup
+# repair at placement, and an empty later margin repairs to zero slack. A
+# grade's own settings file (FLOW_SETTINGS) sets them again.
+set place_setup_margin {}
+set cts_setup_margin   {}
+set route_setup_margin {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
+proc flow_repair_setup {margin} {
+  if {$margin eq ""} {
+    repair_timing -setup
+  } else {
+    repair_timing -setup -setup_margin $margin
+  }
+}

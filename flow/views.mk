@@ -6,10 +6,11 @@
 # FLOW_BUILD=build/eco/flow VIEWS_DIR=build/views/eco.
 
 VIEWS_DIR     ?= build/views/base
+VIEWS_SDC_DIR ?= constraints
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES   := func shift
 
-export VIEWS_DIR FLOW_HOME
+export VIEWS_DIR VIEWS_SDC_DIR FLOW_HOME
 
 VIEWS_LOGS   := $(VIEWS_DIR)/logs
 VIEWS_SPEF   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -54,15 +55,15 @@ $(VIEWS_SPEF) &: $(FLOW_BUILD)/6_final.odb flow/views_setup.tcl flow/views_extra
 # The hand-off file is read back and written out by the tool, and must then
 # equal the project constraints as the tool wrote them, but for the driving
 # cell of the clock ports, which the hand-off file leaves out.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SPEF) constraints/%.sdc constraints/common.sdc \
-                           constraints/handoff/%.sdc.in flow/views_setup.tcl flow/views_sdc.tcl \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SPEF) $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_SDC_DIR)/common.sdc \
+                           $(VIEWS_SDC_DIR)/handoff/%.sdc.in flow/views_setup.tcl flow/views_sdc.tcl \
                            flow/views_sdc_check.tcl flow/clock_report.tcl
 	$(call views_run,flow/views_sdc.tcl,sdc_$*,VIEWS_MODE=$*)
 	$(call views_run,flow/views_sdc_check.tcl,sdc_check_$*,VIEWS_MODE=$*)
 	@grep -v -E '^set_driving_cell .*\[get_ports \{(core_clk|hclk)\}\]$$' $(VIEWS_DIR)/sdc/$*_project.sdc \
 	  | diff - $(VIEWS_DIR)/sdc/$*_handoff.sdc > $(VIEWS_DIR)/sdc/$*.diff || \
 	  { rm -f $@; head -20 $(VIEWS_DIR)/sdc/$*.diff; \
-	    echo "views: the $* hand-off constraints differ from constraints/$*.sdc"; exit 1; }
+	    echo "views: the $* hand-off constraints differ from $(VIEWS_SDC_DIR)/$*.sdc"; exit 1; }
 
 # one session a corner, with only that corner loaded
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/$(TOP)_%.spef \
