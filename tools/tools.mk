@@ -166,6 +166,9 @@ scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(FOUR_STATE) --top scan_shift_tb -nospecify" \
 	  python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) build/scan_sim
 
+# lockstep_sim.py takes the simulator's command line up to its file list
+LOCKSTEP_SIM = poppy sim --seed 1 --threads $(THREADS) --top $(BENCH_TOP)
+
 # RESET_ROOT=build/eco/src runs it on the ECO's patched copy
 RESET_ROOT ?= .
 reset-sim:
