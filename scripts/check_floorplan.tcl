@@ -20,6 +20,15 @@ set utilization_target 52.0
 set utilization_low    51.0
 set utilization_high   54.5
 
+# The 900 MHz grade (FLOW_GRADE=fast) has a top of its own. Its netlist
+# carries the metal-only revision's logic (about 32 um2, 0.14 points) and
+# its placement repairs setup with a 30 ps margin, which upsizes and
+# buffers the paths of the shorter period (up to 0.5 points more). The
+# 850 MHz band stays as it is.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast"} {
+  set utilization_high 55.2
+}
+
 # The spare islands and their ties are counted in the utilization, and the
 # top of the band rises by their area (about 0.25% of the core), because
 # they are added on the frozen outline after the band was set.

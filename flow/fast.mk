@@ -1,0 +1,186 @@
+# ============================================================================
+# fast.mk: the 900 MHz grade, from its sources to GDS
+# ============================================================================
+# The grade's sources are the metal-only revision's patched copy with the
+# grade's own patch. It is synthesized and laid out afresh in build/fast,
+# with its own constraints, no ECO points, and the base's signal pins.
+
+FAST_PATCH     := eco/nosing_exu_fast.patch
+FAST_DIR       := build/fast
+FAST_SRC       := $(FAST_DIR)/src
+FAST_DESIGN    := $(FAST_DIR)/design.json
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+FAST_NETLIST   := $(FAST_SYNTH_DIR)/$(TOP).v
+FAST_FLOW      := $(FAST_DIR)/flow
+FAST_SDC_DIR   := constraints/fast
+FAST_SDC       := $(FAST_SDC_DIR)/func.sdc
+FAST_PERIOD_NS := 1.111
+
+FAST_SRC_STAMP := $(shell scripts/stamp.sh $(FAST_DIR)/src.stamp $(FAST_PATCH) $(METAL_PATCH) $(ECO_PATCH) \
+                    $(ECO_SOURCES))
+FAST_RTL_FILES  = $(addprefix $(FAST_SRC)/,$(call design,d["files"]))
+
+# the grade's layout runs the flow's stages in its own folder
+FAST_FLOW_VARS := FLOW_BUILD=$(FAST_FLOW) FLOW_NETLIST=$(FAST_NETLIST) FLOW_SDC=$(FAST_SDC) \
+                  FLOW_POINTS= FLOW_PIN_DEF=$(PLACED_DEF) FLOW_SETTINGS=flow/fast_settings.tcl FLOW_GRADE=fast
+
+.PHONY: fast-src fast-synth fast-place fast fast-views fast-equivalence fast-rtl-equivalence fast-checks \
+        fast-rtl-equivalence-fails fast-checks fast-bench fast-early
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# design.json of the copy names its files from the project's root and gives
+# the grade's period and constraints.
+$(FAST_DESIGN): $(FAST_SRC_STAMP) $(METAL_DESIGN)
+	@rm -rf $(FAST_SRC)
+	@mkdir -p $(FAST_SRC)
+	@cp -r $(METAL_SRC)/. $(FAST_SRC)/
+	@patch -d $(FAST_SRC) -p1 --quiet --no-backup-if-mismatch < $(FAST_PATCH)
+	@python3 -c 'import json; d = json.load(open("$(FAST_SRC)/design.json")); \
+	  prefix = "$(FAST_SRC)/"; \
+	  d["files"] = [prefix + f for f in d["files"]]; \
+	  d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+	  d["clocks"][0].update(period_ns=$(FAST_PERIOD_NS), target_ns=$(FAST_PERIOD_NS)); \
+	  d["flow"]["sdc"] = ["$(FAST_SDC)"]; \
+	  json.dump(d, open("$@", "w"), indent=2)'
+	@echo "fast: $(FAST_PATCH) applied to a copy of $(METAL_SRC) in $(FAST_SRC)"
+
+fast-src: $(FAST_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Synthesis, without ECO points
+# ----------------------------------------------------------------------------
+FAST_SYNTH_STAMP := $(shell scripts/stamp.sh $(FAST_SYNTH_DIR)/inputs.stamp $(FAST_SRC_STAMP) \
+                      $(FAST_SDC_DIR)/*.sdc tools/synth.tcl)
+
+$(FAST_NETLIST): $(FAST_DESIGN) $(FAST_SYNTH_STAMP)
+	$(call synth_run,$(FAST_SYNTH_DIR),$(FAST_RTL_FILES),,$(FAST_SDC))
+
+fast-synth: $(FAST_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+fast-place: $(FAST_NETLIST) $(PLACED_DEF)
+	@$(MAKE) --no-print-directory $(FAST_FLOW_VARS) place place-image
+
+fast: $(FAST_NETLIST) $(PLACED_DEF)
+	@$(MAKE) --no-print-directory $(FAST_FLOW_VARS) gds abstract route-images place-image
+
+# the hand-off views, from the grade's own constraints
+fast-views: fast
+	@$(MAKE) --no-print-directory $(FAST_FLOW_VARS) VIEWS_DIR=build/views/fast VIEWS_SDC_DIR=$(FAST_SDC_DIR) \
+	  views check-liberty check-liberty-fails
+
+# sign-off's early run on the grade's placement
+fast-early: fast-place
+	signoff run signoff/$(TOP)_fast.toml --early $(FAST_FLOW)/3_place.def --out build/signoff/$(TOP)_fast_early
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+# The grade's synthesis is proved against the grade's RTL and against the
+# metal-only revision's RTL. Equal to both, it shows the two RTL sources
+# equal, which must hold while the grade's patch changes no logic. The
+# final netlist is proved against the grade's RTL.
+METAL_RTL_SOURCES = $(addprefix $(METAL_SRC)/,$(call design,d["files"]))
+
+fast-rtl-equivalence: $(FAST_NETLIST) $(METAL_DESIGN)
+	$(call eq_run,$(FAST_DIR)/equivalence_synth,$(FAST_NETLIST),$(FAST_RTL_FILES),$(FAST_SYNTH_DIR)/stages)
+	$(call eq_run,$(FAST_DIR)/equivalence_metal_rtl,$(FAST_NETLIST),$(METAL_RTL_SOURCES),$(FAST_SYNTH_DIR)/stages)
+
+# The second proof must refuse a copy of the grade's RTL in which CORE_CTRL's
+# read term is inverted.
+FAST_BAD_SRC := $(FAST_DIR)/bad/src
+
+fast-rtl-equivalence-fails: $(FAST_NETLIST)
+	@rm -rf $(FAST_BAD_SRC)
+	@mkdir -p $(FAST_BAD_SRC)
+	@cp -r $(FAST_SRC)/rtl $(FAST_BAD_SRC)/
+	@python3 tests/cases/fast_rtl_bad.py $(FAST_BAD_SRC)/rtl/exu_ahb_regs.sv
+	@if $(MAKE) --no-print-directory fast-rtl-equivalence-bad > $(FAST_DIR)/bad/proof.log 2>&1; then \
+	  echo "the proof passed the faulted RTL"; exit 1; \
+	elif ! grep -q 'Verdict: NOT-EQUIVALENT' $(FAST_DIR)/bad/proof.log; then \
+	  tail -5 $(FAST_DIR)/bad/proof.log; echo "the proof did not reach a verdict on the faulted RTL"; exit 1; \
+	else \
+	  grep -h 'Verdict' $(FAST_DIR)/bad/proof.log; echo "the proof refuses the faulted RTL, as it must"; \
+	fi
+
+.PHONY: fast-rtl-equivalence-bad
+fast-rtl-equivalence-bad:
+	$(call eq_run,$(FAST_DIR)/equivalence_bad,$(FAST_NETLIST),$(addprefix $(FAST_BAD_SRC)/,$(call design,d["files"])),$(FAST_SYNTH_DIR)/stages)
+
+# the final netlist against the grade's RTL
+fast-equivalence: $(FAST_NETLIST) $(FAST_FLOW)/6_final.odb
+	$(call eq_run,$(FAST_DIR)/equivalence_final,$(FAST_FLOW)/6_final.v,$(FAST_RTL_FILES),$(FAST_SYNTH_DIR)/stages)
+
+# ----------------------------------------------------------------------------
+# Drop-in abstract of the 900 MHz grade
+# ----------------------------------------------------------------------------
+# The grade's abstract has the released block's size, pins, supply pins,
+# M7 obstructions and floorplan obstructions on M1, M8 and M9; the check
+# must refuse a copy of it with one load-tag pin moved along its edge.
+.PHONY: check-dropin check-dropin-fails
+check-dropin: fast $(FLOW_BUILD)/$(TOP).lef
+	python3 scripts/check_dropin.py $(FLOW_BUILD)/$(TOP).lef $(FAST_FLOW)/$(TOP).lef
+
+check-dropin-fails: fast $(FLOW_BUILD)/$(TOP).lef
+	@mkdir -p $(FAST_DIR)/bad
+	@python3 tests/cases/dropin_bad.py $(FAST_FLOW)/$(TOP).lef $(FAST_DIR)/bad/dropin_bad.lef
+	@output=$$(python3 scripts/check_dropin.py $(FLOW_BUILD)/$(TOP).lef $(FAST_DIR)/bad/dropin_bad.lef); \
+	  status=$$?; echo "$$output"; \
+	  if [ $$status -ne 1 ] || ! echo "$$output" | grep -q '^FAIL pin_shapes'; then \
+	    echo "check_dropin.py missed the moved load-tag pin"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks of the grade
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets with the grade's band top, the M7 reservation,
+# the abstract, the drop-in against the base, a scan shift through every
+# chain and the four-state reset run on the grade's RTL.
+fast-checks: fast $(FAST_DESIGN)
+	$(MAKE) --no-print-directory $(FAST_FLOW_VARS) check-floorplan
+	python3 scripts/check_m7_routes.py $(FAST_FLOW)/6_final.def
+	python3 scripts/check_abstract.py $(FAST_FLOW)/$(TOP).lef $(FAST_FLOW)/6_final.def $(TECH_LEF)
+	$(MAKE) --no-print-directory check-dropin check-dropin-fails
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FAST_FLOW)/6_final.v
+	$(MAKE) --no-print-directory reset-sim RESET_ROOT=$(FAST_SRC)
+
+# the landing's checks of the grade: its lock, design and bench on the copy
+fast-bench: $(FAST_DESIGN)
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/signoff/fast-bench
+
+# ----------------------------------------------------------------------------
+# Lockstep against the metal-only revision
+# ----------------------------------------------------------------------------
+# The grade's RTL and the metal-only revision's run side by side under the
+# testbench, and every output is compared in every cycle of both clocks.
+# At 1.111 ns the bench's sweep of CORE_CTRL write landings never meets the
+# commit cycle with the bit cleared, whichever RTL runs, because the landing
+# follows from the bench's own AHB timing; that check of the sweep is let
+# fail in the hazards run, by name, and sign-off's bench check lists it.
+FAST_LOCKSTEP        := $(FAST_DIR)/lockstep
+FAST_LOCKSTEP_FAULTS := hrdata_write early_store
+FAST_BENCH_ALLOWED   := CORE_CTRL writes reached the fire cycle
+
+.PHONY: fast-lockstep fast-lockstep-fails
+fast-lockstep: $(FAST_DESIGN) $(METAL_DESIGN)
+	SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) \
+	  --allow-bench-failure "$(FAST_BENCH_ALLOWED)" $(FAST_SRC) $(METAL_SRC) $(FAST_LOCKSTEP)
+
+# Each faulted copy of the grade must stop on a mismatch, not on another
+# failure.
+fast-lockstep-fails: $(FAST_DESIGN) $(METAL_DESIGN)
+	@failed=0; for fault in $(FAST_LOCKSTEP_FAULTS); do \
+	  bad=$(FAST_LOCKSTEP)/bad/$$fault; \
+	  python3 tests/cases/lockstep_fault.py $$fault $(FAST_SRC) $$bad/src || exit 1; \
+	  SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) \
+	    --allow-bench-failure "$(FAST_BENCH_ALLOWED)" $$bad/src $(METAL_SRC) $$bad > $$bad/result.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'lockstep mismatch' $$bad/result.txt; then \
+	    echo "refused $$fault: $$(grep -m1 'lockstep mismatch' $$bad/result.txt | cut -c1-220)"; \
+	  else \
+	    cat $$bad/result.txt; echo "the lockstep did not refuse the $$fault copy"; failed=1; \
+	  fi; \
+	done; exit $$failed
