@@ -51,31 +51,68 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-# RELEASE=1 applies the release bars to both sign-off runs, under which an
+# RELEASE=1 applies the release bars to every sign-off run, under which an
 # open item fails.
 SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 
-# All three revisions from their sources: the base's files, its sign-off run
-# and own checks (floorplan and scan targets of the placed layout, the routed
-# layout's M7 reservation, the abstract, a scan shift through every chain of
-# the final netlist, the four-state reset run), its hand-off views and their
-# check; then the ECO on the routed base, and the metal-only revision on the
-# routed ECO revision, each with its proofs, its sign-off run, its own checks
-# and its views. Every step runs, and any failure fails the target.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+# Each revision from its sources: its files and proofs, its sign-off run,
+# its own checks (floorplan and scan targets of the placed layout, the
+# routed layout's M7 reservation, the abstract, a scan shift through every
+# chain of the final netlist, the four-state reset run) and its hand-off
+# views with their check. The ECO starts from the routed base, and the
+# metal-only revision from the routed ECO revision. Every step runs, and
+# any failure fails the target.
+.PHONY: signoff-base signoff-eco signoff-metal signoff-fast layouts-late signoff-eco-and-layouts
+signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) $(SIGNOFF_RELEASE); status=$$?; \
 	$(MAKE) check-floorplan check-m7 check-abstract || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) views check-liberty check-liberty-fails || status=1; \
-	$(MAKE) eco-layout eco-equivalence || status=1; \
+	exit $$status
+
+signoff-eco: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) eco-layout eco-equivalence; status=$$?; \
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) metal metal-equivalence || status=1; \
+	exit $$status
+
+# The metal-only revision and the grade are built while the ECO revision is
+# signed off; both start once the ECO layout stands.
+layouts-late:
+	$(MAKE) metal fast
+
+signoff-eco-and-layouts: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) eco-layout; status=$$?; \
+	$(MAKE) -k -j2 signoff-eco layouts-late || status=1; \
+	exit $$status
+
+signoff-metal:
+	$(MAKE) metal metal-equivalence; status=$$?; \
 	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_metal || status=1; \
 	$(MAKE) metal-checks || status=1; \
 	$(MAKE) metal-views || status=1; \
+	exit $$status
+
+# The grade adds its RTL proofs, the lockstep against the metal-only RTL
+# and the drop-in check among its own checks.
+signoff-fast:
+	$(MAKE) fast fast-rtl-equivalence fast-rtl-equivalence-fails fast-equivalence; status=$$?; \
+	signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_fast || status=1; \
+	$(MAKE) fast-checks || status=1; \
+	$(MAKE) fast-lockstep fast-lockstep-fails || status=1; \
+	$(MAKE) fast-views || status=1; \
+	exit $$status
+
+# Two sign-off runs at a time at most, since three have run the machine out
+# of memory: the base and the ECO revision side by side, while the later
+# layouts build, then the metal-only revision, then the grade alone.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	$(MAKE) -k -j2 signoff-base signoff-eco-and-layouts || status=1; \
+	$(MAKE) signoff-metal || status=1; \
+	$(MAKE) signoff-fast || status=1; \
 	exit $$status
 
 test:

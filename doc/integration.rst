@@ -11,9 +11,12 @@ revisions: the base, the ECO revision that bypasses load data to the base
 address of a dependent load or store (Nosing-EXU Specification, section 12),
 and the metal-only revision that adds a bit to turn that bypass off (section
 14). All three have the same outline, pins, macros, power grid and clock tree,
-and the metal-only revision has the ECO revision's cells in the same places. This document gives what
-the engineer who places the block in the core needs beyond the Nosing-EXU
-Interface, which specifies the ports and registers.
+and the metal-only revision has the ECO revision's cells in the same places.
+A 900 MHz speed grade with the metal-only revision's function is a fresh
+layout for the top bin of the processor, with the same outline and pins
+(section 11). This document gives what the engineer who places the block in
+the core needs beyond the Nosing-EXU Interface, which specifies the ports
+and registers.
 
 1 Views
 =======
@@ -21,8 +24,9 @@ Interface, which specifies the ports and registers.
 ``make views`` writes the views of the base into ``build/views/base``,
 ``make eco-views`` those of the ECO revision into ``build/views/eco`` and
 ``make metal-views`` those of the metal-only revision into
-``build/views/metal``; ``make signoff`` writes all three. Table 1 lists them. Netlists,
-GDS and SPEF are built and never kept in the repository.
+``build/views/metal``; ``make signoff`` writes all three. ``make fast-views``
+writes those of the 900 MHz grade into ``build/views/fast``. Table 1 lists
+them. Netlists, GDS and SPEF are built and never kept in the repository.
 
 =========================  =============================  ===========================================================
 View                       File                           Content
@@ -121,7 +125,8 @@ those pins with 2 mW per macro, is 2.76% (19.3 mV) on VSS and 2.72% on VDD of
 the base (signoff-5). The limit of 3% per rail is shared between the levels,
 since their drops add, so the top level's grid may drop at most 0.24% to the
 block's pins. The figures rest on the macros' estimated power and are
-estimates.
+estimates. The 900 MHz grade draws more and is expected to drop more
+(section 11).
 
 5 Clocks and port budgets
 =========================
@@ -140,8 +145,10 @@ hclk       160.0    111.9    84.6
 =========  =======  =======  =======
 
 The top level balances the clocks it sends to the cluster's neighbours
-against these arrivals. The block's own hold margin at FF is +6.7 ps, so hold
-across the boundary is left to the top level's timing on the models.
+against these arrivals. The 900 MHz grade has a clock tree of its own, and
+its arrivals are those of its own timing models (section 11). The block's
+own hold margin at FF is +6.7 ps, so hold across the boundary is left to
+the top level's timing on the models.
 
 6 Constraints
 =============
@@ -153,7 +160,8 @@ give the port budgets as numbers against the reference pins of section 5:
 AHB-Lite and status, and 5 ns on every port in shift mode. They hold the
 uncertainty of 35 ps for setup and 8 ps for hold, the 5% OCV and the macros'
 10% derate. The clock ports have no driving cell, so that a model written from
-them does not count one into its arcs.
+them does not count one into its arcs. The 900 MHz grade's constraints
+give its own period and budgets (section 11).
 
 7 Resets
 ========
@@ -247,7 +255,65 @@ grid are the ECO revision's. Its views differ from the ECO revision's in the
 netlist, the parasitics, the timing models and the GDS, and its abstract has
 the same pins and M7 obstructions.
 
-11 Estimates
+11 The 900 MHz speed grade
+==========================
+
+The 900 MHz speed grade has the function of the metal-only revision,
+CORE_CTRL.EARLY_DIS included, and is laid out afresh at 900 MHz as a new
+tapeout of every layer (Nosing-EXU Specification, section 15). It is a
+drop-in for the 850 MHz block. Its die is the same 174.474 x 134.730 um,
+its signal pins have the same names on the same edges, layers and
+positions, it leaves the same 909 M7 tracks to the top level, and VDD and
+VSS enter on the same 16 pin shapes each on M9. A top's floorplan
+therefore takes either block without change. Inside the block the macros,
+the power grid behind the M9 pins, the clock tree and the spare islands
+may differ from the 850 MHz revisions, and the abstract's obstructions on
+the lower layers follow the grade's own routing. The port behaviour of
+sections 9 and 10 applies to the grade, so the LSU launches
+lsu<g>_load_valid and lsu<g>_load_tag from a flop at its clock edge, and
+software treats CORE_CTRL as in the metal-only revision.
+
+Table 5 gives the revision that a top takes for each part of the
+processor. The base and the ECO revision stay released, and their views
+still build.
+
+=====================  ======================  ==================
+Part                   Revision                Views
+=====================  ======================  ==================
+Top bin, 900 MHz       900 MHz speed grade     build/views/fast
+850 MHz parts          metal-only revision     build/views/metal
+=====================  ======================  ==================
+
+The grade has views of its own, with the names of Table 1. Its timing
+models are ``build/views/fast/nosing_exu_ss.lib``, ``nosing_exu_tt.lib``
+and ``nosing_exu_ff.lib``, and its constraints
+``build/views/fast/nosing_exu_func.sdc`` and ``nosing_exu_shift.sdc``.
+The models hold the arcs and the clock tree of the grade's routed layout,
+and ``make fast-views`` runs the Liberty check of section 1 on them.
+
+The top's clock constraints follow the grade's period. A top with the
+grade runs core_clk at 1.111 ns, and the budgets toward the front end and
+the LSU become 444 ps in on the decoded-op ports, 558 ps out on credit,
+redirect and completion, and 501 ps in and out on the LSU ports, the same
+fractions of the period as at 850 MHz (Nosing-EXU Interface, section 9).
+hclk, the AHB-Lite budgets and scan shift are unchanged. The grade's tree
+is built afresh, so the top balances its clocks against the grade's own
+arrivals, which its models and constraints hold, and not against Table 3.
+
+The grade draws about 142 mW at TT, about 202 mA per rail at 0.7 V,
+against 135.7 mW and 194 mA of the base. Its static drop is expected near
+2.9% (2.88% on VSS), which leaves the top level's grid about 0.12% to the
+block's pins where the 850 MHz revisions leave 0.24%. If the grade's drop
+exceeds 3%, its M5 and M6 straps are strengthened within the same M9 pins.
+Both figures are estimates scaled from the base by the clock
+(Nosing-EXU Specification, section 15.4), and the grade's sign-off
+replaces them.
+
+The grade has the same 12 scan chains on the same ports, chains 0 to 10
+on core_clk and chain 11 on hclk. They are stitched by location in the
+grade's own placement, so their lengths are its own.
+
+12 Estimates
 ============
 
 Paths through the register-file macros rest on their typical-only timing

@@ -31,7 +31,8 @@ An input budget is the delay outside the block, after the clock edge, before
 the input arrives, and an output budget the delay outside the block after the
 output. Budgets count from the mean clock arrival at the registers, every input
 is driven by a BUFx2_ASAP7_75t_R and every output drives 5 fF. In shift mode
-every port has 5 ns in and out.
+every port has 5 ns in and out. The budgets below are those of the 850 MHz
+revisions, and section 9 gives those of the 900 MHz grade.
 
 2.1 Clocks, resets and scan
 ---------------------------
@@ -629,3 +630,42 @@ hresetn     Every register returns to its reset value, status_irq and hrdata are
 When both resets are asserted, the whole block returns to the state of table 13
 for each side, and the core side follows the rules above when its reset ends.
 The front end and the LSU are reset by core_rst_n with the cluster.
+
+======================
+9 900 MHz speed grade
+======================
+
+The 900 MHz speed grade (Nosing-EXU Specification, section 15) has the
+ports, registers and cycle behaviour of the metal-only revision, so every
+section above applies to it as written. Only its core_clk period and the
+budgets of the ports on core_clk differ, and those budgets keep their
+fractions of the period, because the front end and the LSU are binned with
+the cluster. Table 14 gives the grade's clocks and port budgets beside
+those of the 850 MHz revisions, counted as in section 2.
+
+========================================  ======================  ======================
+Clock or ports                            850 MHz revisions       900 MHz grade
+========================================  ======================  ======================
+core_clk                                  1.176 ns (850 MHz)      1.111 ns (900 MHz)
+hclk                                      2.5 ns (400 MHz)        2.5 ns (400 MHz)
+Both clocks in shift mode                 10 ns                   10 ns
+fe<g>_valid, fe<g>_thread, fe<g>_op       470 ps in               444 ps in
+fe<g>_credit                              590 ps out              558 ps out
+redirect<g>_*, complete<g>_*              590 ps out              558 ps out
+lsu<g> inputs (Table 3)                   530 ps in               501 ps in
+lsu<g> outputs (Table 3)                  530 ps out              501 ps out
+scan_in[10:0], scan_out[10:0] in func     470 ps in, 590 ps out   444 ps in, 558 ps out
+scan_in[11], scan_out[11] in func         470 ps in, 590 ps out   470 ps in, 590 ps out
+hresetn, AHB-Lite and status_irq          1.25 ns in and out      1.25 ns in and out
+Every port in shift mode                  5 ns in and out         5 ns in and out
+========================================  ======================  ======================
+
+Every latency of this document holds at the grade's period, in the same
+numbers of cycles. That covers the thread enables and EARLY_DIS (sections
+5.6 and 5.8), the snapshot and the error events (sections 6.3 and 7) and
+the edges of core_rst_n (section 8). The grade bounds each crossing wire,
+and the path from core_rst_n, to 1,040 ps. That is below its period less
+the setup of a synchronizer's first stage at SS (1,111 - 56 = 1,055 ps),
+so a bit that misses one core_clk edge at the first stage is taken at the
+next. The counts in hclk cycles hold too, since hclk is unchanged and
+core_clk is only faster.

@@ -17,10 +17,12 @@ status and the event counters.
 
 The block is implemented in ASAP7 as one flat partition with 18 register-file
 macros and runs at 850 MHz. After the base is signed off, a functional ECO
-adds a load-data bypass (section 12), and both revisions are delivered. The
-ports, registers, op format and protocols are specified in the Nosing-EXU
-Interface. This document gives the design behind them, its clocking and its
-floorplan.
+adds a load-data bypass (section 12), and both revisions are delivered. A
+metal-only revision adds a bit that turns the bypass off (section 14), and
+a 900 MHz speed grade with its function is laid out afresh for the top bin
+of the processor (section 15). The ports, registers, op format and
+protocols are specified in the Nosing-EXU Interface. This document gives
+the design behind them, its clocking and its floorplan.
 
 Table 1 lists the names that the constraints, the flow and the sign-off
 configuration rely on.
@@ -775,8 +777,8 @@ the metal and via layers alone (section 14). They stand in 28 islands of 13
 cells, 364 cells and 47.8 um2 in all (0.21% of the core). Each island holds
 two inverters (INVx2), a buffer (BUFx2), a NAND2, a NOR2, an AOI22, an OAI22,
 an XOR2, a hold delay cell (HB1xp67), two scan flops (SDFHx1) and one TIELO
-and one TIEHI. Every spare cell's name starts with spare_, and the island
-number follows it (spare_05_nand2_0).
+and one TIEHI. Every spare cell's name starts with ``spare_``, and the
+island number follows it (spare_05_nand2_0).
 
 The islands lie on a grid that the placement script derives from the macro
 rows. The middle band, which holds the pick and the operand selects, has two
@@ -1787,3 +1789,330 @@ the revision pass, and its own checks (M7 reservation, abstract, frozen
 macros and grid, wiring by layer, scan shift through every chain, four-state
 reset run) pass on metal-4. No mutant of sign-off's draws falls in the new
 logic. The faulted copies of section 14.4 cover it instead.
+
+=======================
+15 900 MHz speed grade
+=======================
+
+15.1 Grade
+----------
+
+The 900 MHz speed grade is a faster part of the released cluster for the top
+bin of the processor. It has the function of the metal-only revision
+(section 14), CORE_CTRL.EARLY_DIS included, and is implemented afresh at
+900 MHz from synthesis to GDS, as a new tapeout of every layer. It is a
+drop-in for the 850 MHz block, with the same outline, the same pins on the
+same edges, layers and positions, the same reserved M7 tracks and the same
+supply pins, so the core's floorplan takes either. The base, the ECO
+revision and the metal-only revision stay as they are and keep building.
+
+Table 42 gives what changes against the 850 MHz revisions.
+
+===============================  ========================================  ================================================
+Item                             850 MHz revisions                         900 MHz grade
+===============================  ========================================  ================================================
+Configuration                    signoff/nosing_exu.toml,                  signoff/nosing_exu_fast.toml
+                                 nosing_exu_eco.toml and
+                                 nosing_exu_metal.toml
+Limits                           signoff/nosing_exu.limits.toml            signoff/nosing_exu_fast.limits.toml
+Build folder, targets            build/flow, build/eco (``make eco``),     build/fast (``make fast``, ``make fast-views``)
+                                 build/metal (``make metal``)
+Source                           rtl/, and the patches of eco/ on a copy   the metal-only revision's patched copy with
+                                                                           eco/nosing_exu_fast.patch (section 15.2)
+core_clk                         1.176 ns (850 MHz)                        1.111 ns (900 MHz), with 35 ps setup and 8 ps
+                                                                           hold uncertainty and 5% OCV, setup at SS and
+                                                                           hold at SS and FF as before
+hclk, scan shift                 2.5 ns, 10 ns                             unchanged
+Port budgets on core_clk         470 ps fe in, 590 ps redirect,            444 ps, 558 ps and 501 ps
+                                 completion and credit out, 530 ps LSU
+                                 in and out
+AHB-Lite and status              half the hclk period                      unchanged
+Outline, pins, M7, supply pins   as released                               the same, with the base's signal pins copied
+                                                                           into the grade's floorplan
+Macros, grid, spares             as released                               macro positions and channels may move where
+                                                                           the paths call for it, and the spare grid,
+                                                                           which follows the macro rows, moves with them.
+                                                                           The grid may be strengthened within the same
+                                                                           supply pins
+Testbench and figures            as released                               the locked testbench unchanged, every limit of
+                                                                           Table 7, and load to address 2 with EARLY_DIS
+                                                                           clear and 3 with it set
+===============================  ========================================  ================================================
+
+The front end and the LSU are binned with the cluster, so the port budgets
+on core_clk keep their fractions of the period. 444, 558 and 501 ps are
+470, 590 and 530 ps scaled by 1.111/1.176, each within 1 ps.
+
+15.2 Source and constraints
+---------------------------
+
+The grade's patch, eco/nosing_exu_fast.patch, is applied to a copy of the
+metal-only revision's patched sources. It first removes every keep and
+dont_touch attribute that the two released patches add, and changes no
+logic. Those attributes held the ECO's structure so that a patch could be
+computed against a frozen netlist. Kept in a fresh synthesis, they would
+hold the ECO's structure again, with the commit term after each whole base
+select, which cost the pick paths about 100 ps (section 13.4). No patch is
+computed against the grade. The keep attributes of the base RTL, which
+hold the late wake-up select last (section 4), stay. The grade's RTL is
+proved equivalent to the metal-only revision's RTL
+(``make fast-rtl-equivalence``). An RTL change that moves a register falls
+outside that proof, and the lockstep simulation below covers every change.
+
+Table 43 lists the attributes that the grade's patch removes. The
+dont_touch nets of the ECO patch are the readiness and early eligibility of
+each thread and the base's selects that the early terms join in their last
+gate, and its kept nets the base pick's shared-unit wants and completion
+slots. The metal-only patch keeps the gate on early_allow_q's output and the
+read data of the other registers, ahead of CORE_CTRL's term.
+
+==========  ==========  ============  ===============================================================
+Patch       Attribute   Module        Nets
+==========  ==========  ============  ===============================================================
+ECO         dont_touch  exu_pick      ready_base, early_ready, early_eligible, early_thread,
+                                      base_cand, base_raddr_b, base_ren_b, base_sel1, base_sel2,
+                                      base_issue
+ECO         keep        exu_pick      base_wants, base_slot
+metal-only  keep        exu_pick      early_closed
+metal-only  keep        exu_ahb_regs  read_data_next
+==========  ==========  ============  ===============================================================
+
+Synthesis and the floorplan of the grade keep no ECO points and no border
+around the pick. The point lists are set per build (flow/points/synthesis.txt
+and flow/points/floorplan.txt), so the 850 MHz revisions keep theirs.
+
+Any RTL change beyond the attribute removal goes into the grade's patch,
+names the report that called for it, and keeps every port's cycle
+behaviour. It must pass the locked testbench and a lockstep simulation
+against the metal-only revision's RTL (``scripts/lockstep_sim.py``,
+``make fast-lockstep``), which compares every output in every cycle over
+the random, hazards, mau, reset_core and reset_ahb runs. The testbench
+accepts either order wherever the order is free, so it would pass a change
+that moved a load's slot claim by one cycle, and the lockstep simulation
+would not. The lockstep simulation must be seen to fail once on a copy
+with a fault put in. No path is made a multicycle or false path for the
+grade.
+
+The grade's constraints are constraints/fast/func.sdc, shift.sdc and
+common.sdc. Table 44 gives how they differ from the released constraints.
+Everything else is the same, hclk, scan shift, uncertainty, OCV, the
+macros' derate, port drive and load and every exception included.
+
+===============================  =====================================  =====================================
+Item                             Released                               900 MHz grade
+===============================  =====================================  =====================================
+core_clk period                  1,176 ps                               1,111 ps
+core_clk input budgets           470 ps fe and core scan inputs,        444 ps and 501 ps
+                                 530 ps LSU
+core_clk output budgets          590 ps credit, redirect, completion    558 ps and 501 ps
+                                 and core scan outputs, 530 ps LSU
+Crossing and core_rst_n bounds   1,176 ps                               1,040 ps, one variable (sync_bound)
+===============================  =====================================  =====================================
+
+The crossing bounds of section 8 and the core_rst_n bound equal the period
+in the released constraints. Left at 1,176 ps, a crossing wire could be
+longer than the grade's period, and a bit could reach a synchronizer's
+first stage a cycle later than the latencies of the Nosing-EXU Interface
+allow. The grade sets them to 1,040 ps, which is the 1,111 ps period less
+the largest setup of a synchronizer's first stage at SS (56 ps, the
+largest entry of the SDFHx1 setup table) and a margin of 15 ps, so the
+synchronizers keep the interface's latency. The hclk scan ports of chain
+11 keep 470 ps in and 590 ps out in func mode, as hclk is unchanged.
+
+15.3 Budgets at 1.111 ns
+------------------------
+
+At 1.111 ns a path from a register to a register has 65 ps less than at
+1.176 ns. A gate of 55 ps with its 5% OCV takes about 58 ps, so the period
+holds about 16 such stages against the 17 of section 11. Clock to Q, a
+flop's setup, the 35 ps of uncertainty, the macro's read (218 ps, 240 ps
+with its 10% derate) and its 50 ps setup do not change with the period, so
+a path inside the block loses the whole 65 ps. At SS a path must reach its
+capture flop by about 1,025 ps, which is the 1,111 ps period less the 35 ps
+of uncertainty and the 51 ps of OCV and setup that section 12.2 counts at
+1.176 ns (1,090 ps).
+
+A port path loses less, because its budget outside the block falls with the
+period. The window of a port is the period less its budget, the time from
+the clock edge to the capture of an input, or from the launch of an output
+to the point at which it must be valid, before uncertainty, setup and OCV.
+Table 45 gives the windows of each group of ports.
+
+=======  ========  ========  ========  ========  ====  ===============================================
+Dir      Budget    Window    Budget    Window    Loss  Ports
+         1.176 ns  1.176 ns  1.111 ns  1.111 ns
+=======  ========  ========  ========  ========  ====  ===============================================
+in       470       706       444       667       39    fe<g>_valid, fe<g>_thread, fe<g>_op,
+                                                       scan_in[10:0]
+out      590       586       558       553       33    fe<g>_credit, redirect<g>_*, complete<g>_*,
+                                                       scan_out[10:0]
+in       530       646       501       610       36    lsu<g>_req_ready, lsu<g>_load_valid,
+                                                       lsu<g>_load_tag, lsu<g>_load_data
+out      530       646       501       610       36    lsu<g>_req_*, lsu<g>_load_ready
+in, out  1,250     1,250     1,250     1,250     0     AHB-Lite and status (hclk)
+=======  ========  ========  ========  ========  ====  ===============================================
+
+A load-return path has 524 ps inside the block from its 501 ps arrival to
+the 1,025 ps required time, against 560 ps at 1.176 ns (section 12.2).
+
+Table 46 derives the budgets of sections 11.1 and 11.2 again at 1.111 ns.
+An estimate includes uncertainty, setup and OCV, and its margin is the
+period less the estimate, as in Table 25. The estimates of the port paths
+start from the port's arrival, so they fall by the 29 or 26 ps by which the
+budget falls. The ECO's R fields are an arrival against the required time
+of a flop (1,090 ps and 1,025 ps).
+
+============================================================  ========  ========  ========  ========
+Path                                                          Estimate  Margin    Estimate  Margin
+                                                              1.176 ns  1.176 ns  1.111 ns  1.111 ns
+============================================================  ========  ========  ========  ========
+Pick loop of Table 24, with the macro's setup                 1,053     123       1,053     58
+ALU bypass loop                                               850       326       850       261
+Multiplier M1, 27 columns compressed to three rows            900       276       900       211
+Macro read, 240 ps with its derate, wire and bank-select mux  500       676       500       611
+lsu<g>_req_ready to the queue head and the credit flag        800       376       771       340
+fe<g>_op through the scoreboard lookup                        700       476       674       437
+ECO R fields from the load tag, to a flop                     900       190       871       154
+============================================================  ========  ========  ========  ========
+
+The pick loop keeps 58 ps at the estimate, about one gate with its OCV.
+The FP adder's near path has no estimate in section 11 and sets the worst
+path of the released base (below).
+
+A clock-gate enable is timed at placement like a register input, with ideal
+clocks. After the tree, the gate's clock pin leads its registers by about
+145 ps (run record Clock tree and macro clock pins), so an enable launched
+by a register must arrive by the period less 35 ps of uncertainty, that
+lead, the gate's setup and OCV. That leaves 996 ps at 1.176 ns and 931 ps
+at 1.111 ns before the gate's setup and OCV. Placement does not see the
+lead, which is one reason that section 15.5 asks for margin at placement.
+
+Hold does not depend on the period. The terms of Table 26 stand, and a
+write-side macro pin keeps about 11 ps at FF by that estimate. Faster cells
+that closure puts on setup paths also shorten the short paths through
+them, which the hold repair at SS and FF with its 5 ps margin (section
+11.3) covers as before.
+
+Table 47 gives the expected starting point of the grade, the released slack
+at 1.176 ns less 65 ps for a path inside the block, or less the window's
+loss of Table 45 for a port path. These are arithmetic on released
+figures, not a timing run of the grade. The layout-timing figures of
+metal-4 come from ``make metal-paths`` (run record The metal-only
+revision), the worst path of route-11 from its layout timing (run record
+Spare cells in the base), and the placed figures from the placement of
+section 11.
+
+=========================================  ======================  ========  ===================
+Path                                       Run                     1.176 ns  1.111 ns (expected)
+=========================================  ======================  ========  ===================
+Whole block, sign-off                      signoff-9 (base)        +35.4     -29.6
+Whole block, sign-off                      metal-signoff-1         +18.1     -46.9
+FP adder's near path, worst of the base    route-11                +29.1     -35.9
+through pick_cand, group 0                 metal-4                 +48.1     -16.9
+through pick_cand, group 1                 metal-4                 +6.2      -58.8
+through pick_issue, group 0                metal-4                 +7.9      -57.1
+through pick_issue, group 1                metal-4                 +14.3     -50.7
+from lsu0_load_valid                       metal-4                 +28.5     -7.5
+from lsu0_load_tag                         metal-4                 +26.0     -10.0
+from lsu1_load_valid                       metal-4                 +63.9     +27.9
+from lsu1_load_tag                         metal-4                 +31.1     -4.9
+ALU bypass loop                            placement, section 11   +76.3     +11.3
+Multiplier M1                              placement, section 11   +109.0    +44.0
+Multiplier M2                              placement, section 11   +534.5    +469.5
+Macro read                                 placement, section 11   +627.6    +562.6
+lsu<g>_req_ready                           placement, section 11   +67.8     +31.8
+fe<g>_op                                   placement, section 11   +55.8     +16.8
+Hold at FF                                 metal-signoff-1         +5.5      +5.5
+=========================================  ======================  ========  ===================
+
+The pick paths of the metal-only layout start about 59 ps short, the
+load-return port paths up to 10 ps and the base's worst path about 36 ps.
+The base's own pick paths kept +100.6 ps or more in route-10 (Table 31),
+which would be +35.6 ps at 1.111 ns, and the ECO's structure cost them
+about 100 ps. Removing that structure (section 15.2) is therefore the first
+step of closure.
+
+15.4 Power and IR drop
+----------------------
+
+Dynamic power in the cells and the macros' Liberty power rise with the
+clock, while the 2 mW per macro of the limits is a fixed figure. Table 48
+scales the parts of Table 22 (signoff-2, 135.7 mW at TT) by 900/850.
+
+=====================================  ============  =======  ============
+Part                                   signoff-2 mW  Scaling  900 MHz mW
+=====================================  ============  =======  ============
+Clock tree                             3.7           900/850  3.9
+Registers                              6.4           900/850  6.8
+Combinational logic                    4.8           900/850  5.1
+Macros, own Liberty view               84.8          900/850  89.8
+Macros, 2 mW each from the limits      36.0          fixed    36.0
+Total                                  135.7                  141.6
+=====================================  ============  =======  ============
+
+The grade therefore draws about 142 mW against 136 mW at 850 MHz, and each
+rail carries about 202 mA at 0.7 V against 194 mA. The metal-only
+revision, whose function the grade has, drew 136.2 mW in metal-signoff-1,
+and scaled the same way it gives 142.1 mW. Table 22 does not separate
+leakage, so every part is scaled whole, which overstates the rise of its
+small leakage share. The leakage of the SLVT cells that closure adds is
+not counted. The figures rest on the macros' typical-only view and are
+estimates, and the grade's sign-off replaces them with its own.
+
+The static drop scales with the current on the same grid, by 141.6/135.7.
+Table 49 gives the expected drop of each rail against the base's drop of
+Table 23.
+
+====  ==========================  ===================  =============
+Rail  850 MHz base (signoff-2)    900 MHz (expected)   Limit
+====  ==========================  ===================  =============
+VDD   2.72% (19.1 mV)             2.84% (19.9 mV)      3% (21 mV)
+VSS   2.76% (19.3 mV)             2.88% (20.1 mV)      3% (21 mV)
+====  ==========================  ===================  =============
+
+The grade is therefore expected near 2.9%. If its drop exceeds 3%, the M5
+and M6 straps are strengthened within the same M9 supply pins. The top
+level's share of the limit falls with the block's drop, and the Nosing-EXU
+Integration Notes give the top the grade's current and drop.
+
+15.5 Closure plan
+-----------------
+
+The grade is judged at placement at SS, with scan, clock gates, OCV and
+uncertainty in. The failing paths are read by group (pick, operand
+selects, FP adder, multiplier, port paths, macro reads and clock-gate
+enables), and the levers are taken in this order:
+
+* Removing the ECO's attributes, points and pick border (section 15.2).
+* Placement of the pick and the operand selects, and of the early fire's
+  compare beside the south-centre load-return pins. A placement region for
+  the pick registers was tried once on the first netlist, and it cost the
+  load-return inputs 35 ps and raised global-route overflow from 68 to
+  1,469 edges (section 11.1).
+* SLVT cells on failing paths, within the limit of 32% of cells. The
+  placement of route-10 had 4.93% (Table 34).
+* Repair margins at placement and after routing, as the ECO's flow uses
+  them (section 12.3).
+* Last, RTL changes in the grade's patch under the rules of section 15.2.
+  An example is the eligibility computed for both values of the base pick's
+  empty flag and selected last, as the late wake-up select is (section 4).
+
+This block has lost about 20 to 30 ps from placement to routing (the ECO's
+operand-A select lost 21 ps, section 12.5), and a clock-gate enable sees
+its gate's earlier clock only after the tree (section 15.3). The grade is
+therefore routed when its placement keeps about that much slack. After a
+third attempt the best placement is routed regardless, so that the views
+exist. A miss stands in the pending list with its figure, and the
+testbench, the limits and the released revisions are never changed to
+remove it.
+
+The floorplan check takes a band top of its own for the grade, 55.2%
+before the spares' 0.21 points, against 54.5% for the released revisions.
+The metal-only RTL adds about 32 um2 (0.14% of the core) to the base, and
+setup repair at placement at 1.111 ns adds buffers and upsized cells on the
+same outline, which the check allows up to 0.5 points more. The released band stays as
+it is for the three revisions.
+
+The grade's sign-off runs alone or after the released revisions', because
+the machine ran out of memory with three sign-off runs at once (run record
+Release 1.2).

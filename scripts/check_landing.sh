@@ -48,6 +48,13 @@ step "M7 route check refuses a bad layout" make check-m7-fails
 step "abstract check refuses a bad abstract" make check-abstract-fails
 step "ECO: lock, design and bench on the patched copy" make eco-bench
 step "metal-only: lock, design and bench on the patched copy" make metal-bench
+step "900 MHz grade: lock, design and bench on the patched copy" make fast-bench
+step "900 MHz grade: RTL proved equal to the metal-only RTL" make fast-rtl-equivalence
+step "900 MHz grade: the proof refuses a faulted RTL" make fast-rtl-equivalence-fails
+step "900 MHz grade: lockstep against the metal-only RTL" make fast-lockstep
+step "900 MHz grade: the lockstep refuses faulted copies" make fast-lockstep-fails
+step "900 MHz grade: flow through global placement" make fast-place
+step "900 MHz grade: early sign-off, placed layout" make fast-early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
