@@ -184,3 +184,20 @@ fast-lockstep-fails: $(FAST_DESIGN) $(METAL_DESIGN)
 	    cat $$bad/result.txt; echo "the lockstep did not refuse the $$fault copy"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Paths by group
+# ----------------------------------------------------------------------------
+# The worst setup path of each group on the grade's placement and routed
+# layout, and on the metal-only revision's routed layout at 1.176 ns.
+.PHONY: fast-paths
+fast-paths: fast
+	FLOW_SDC=$(FAST_SDC) PATHS_DB=$(FAST_FLOW)/3_place.odb PATHS_OUT=$(FAST_DIR)/paths_placed.txt \
+	  $(PNR) flow/group_paths.tcl > $(FAST_DIR)/paths_placed.log 2>&1 || { tail -20 $(FAST_DIR)/paths_placed.log; exit 1; }
+	FLOW_SDC=$(FAST_SDC) PATHS_DB=$(FAST_FLOW)/6_final.odb PATHS_SPEF=$(FAST_FLOW)/6_final.spef \
+	  PATHS_OUT=$(FAST_DIR)/paths_routed.txt \
+	  $(PNR) flow/group_paths.tcl > $(FAST_DIR)/paths_routed.log 2>&1 || { tail -20 $(FAST_DIR)/paths_routed.log; exit 1; }
+	PATHS_DB=$(METAL_FLOW)/6_final.odb PATHS_SPEF=$(METAL_FLOW)/6_final.spef PATHS_OUT=$(FAST_DIR)/paths_metal.txt \
+	  $(PNR) flow/group_paths.tcl > $(FAST_DIR)/paths_metal.log 2>&1 || { tail -20 $(FAST_DIR)/paths_metal.log; exit 1; }
+	@paste -d'|' $(FAST_DIR)/paths_placed.txt $(FAST_DIR)/paths_routed.txt $(FAST_DIR)/paths_metal.txt | \
+	  awk -F'|' '{ printf "%-24s %10s %10s %10s\n", substr($$1,1,24), substr($$1,26,8), substr($$2,26,8), substr($$3,26,8) }'
