@@ -151,6 +151,21 @@ fast-checks: fast $(FAST_DESIGN)
 fast-bench: $(FAST_DESIGN)
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/signoff/fast-bench
 
+# Mutants and coverage of the grade's RTL with the bench at the 850 MHz
+# period, since at 1.111 ns the bench's hazards run fails its sweep check
+# and sign-off then draws no mutant and measures no coverage.
+FAST_DESIGN_850 := $(FAST_DIR)/design_850.json
+
+$(FAST_DESIGN_850): $(FAST_DESIGN)
+	@python3 -c 'import json; d = json.load(open("$<")); \
+	  d["clocks"][0].update(period_ns=1.176, target_ns=1.176); \
+	  json.dump(d, open("$@", "w"), indent=2)'
+
+.PHONY: fast-bench-850
+fast-bench-850: $(FAST_DESIGN_850)
+	signoff run signoff/$(TOP)_fast.toml -D variant=bench850 -D design=design_850.json --only bench,coverage,mutants \
+	  --out build/signoff/fast-bench-850
+
 # ----------------------------------------------------------------------------
 # Lockstep against the metal-only revision
 # ----------------------------------------------------------------------------

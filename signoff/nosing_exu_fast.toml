@@ -3,7 +3,16 @@
 # ============================================================================
 
 include = "signoff/nosing_exu_fast.limits.toml"
-design  = "build/fast/design.json"
+name    = "nosing_exu_fast-$variant"
+design  = "build/fast/$design"
+
+# The testbench runs at the period of design.json. At 1.111 ns its hazards
+# run fails the sweep check of CORE_CTRL landings (signoff/pending), which
+# stops mutants and coverage. These also run on the grade's RTL with the
+# bench at the 850 MHz period, as the variant bench850 (make fast-bench-850).
+[vars]
+variant = "grade"
+design  = "design.json"
 
 [files]
 synth = "build/fast/synth/nosing_exu.v"
