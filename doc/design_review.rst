@@ -514,3 +514,146 @@ reason for none, and the test or run that covers it.
      - in metal-1 the synchronizer's second stage drove 45.2 fF to both
        groups with a slew of 508 ps. In metal-4 four spare buffers split
        the two long nets, and the layout meets setup and hold
+
+Review of the 900 MHz speed grade
+=================================
+
+The 900 MHz grade (Nosing-EXU Specification, section 15) was reviewed
+against the requirements, the plan and the released records before its
+first synthesis. Table 5 gives each finding, the fix or the reason for
+none, and the test or run that covers it. Slacks in the failing cases are
+the released figures less the 65 ps of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 7 24 17 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - SG-1 The released patches keep the ECO's structure
+     - The ECO patch puts dont_touch on ten nets of the pick and keep on
+       two, and the metal-only patch keeps two more. A fresh synthesis of
+       the metal-only copy rebuilds the ECO's selects gate for gate, with
+       the commit term after each whole base select, and the pick's
+       candidate and issue paths of metal-4 fall to about -58 ps.
+     - serious
+     - The grade's patch takes off the 14 attributes that the released
+       patches add and changes no logic. The grade's synthesis is proved
+       equal to the grade's RTL and to the metal-only RTL.
+     - ``make fast-rtl-equivalence`` and its refusal case; fast-place-1
+       and fast-place-2 with the paths by group (``make fast-paths``)
+       against metal-4
+     - both proofs pass, and the faulted RTL is refused. The pick state
+       keeps +55.8 ps placed and +35.9 ps routed at 1.111 ns, against
+       +6.2 ps for metal-4 at 1.176 ns; clock-gate enables +74.2 ps
+       against +7.9 ps
+   * - SG-2 The floorplan keeps every ECO point's driver
+     - The floorplan marks the drivers of ten ECO points dont_touch and
+       synthesis keeps their nets and the pick's border, so the commit
+       joins and the 128 operand-A selects cannot be sized, and the
+       operand-A path stays near -59 ps.
+     - serious
+     - The synthesis and floorplan point lists are files that each build
+       names (flow/points/); the grade names none, so it keeps no point, no
+       point driver and no pick border. The released revisions keep theirs.
+     - released-rebuild-1 and the release run of release 1.3, and the
+       grade's placed and routed paths
+     - the base, ECO and metal-only netlists, DEF, GDS and abstracts
+       rebuild byte for byte; operand registers +45.9 ps and read address
+       and select +59.8 ps routed at 1.111 ns
+   * - Load-return port window
+     - The window of the load-return ports falls from 646 to 610 ps, so
+       lsu0_load_tag goes from +26.0 to about -10 ps, and the pins cannot
+       move.
+     - minor
+     - Setup repair at placement to a 30 ps margin (flow/fast_settings.tcl),
+       which sizes and moves to SLVT the tag compare's gates. No placement
+       constraint was needed.
+     - fast-place-1 (released place stage) and fast-place-2
+     - load returns -52.5 ps in fast-place-1, +60.0 ps in fast-place-2 and
+       +48.3 ps routed
+   * - Band top of the placed utilization
+     - The metal-only RTL adds about 32 um2, which with repair puts the
+       grade at or over the released band top of 54.71%.
+     - minor
+     - The floorplan check takes a top of 55.2% (before the spares' 0.21
+       points) for the grade, with the reason written. The released band
+       stays.
+     - ``make fast-checks`` (check-floorplan with FLOW_GRADE=fast)
+     - 54.58% against 55.41%; the released base stays at 54.57% against
+       54.71%
+   * - Loss from placement to routing
+     - This block has lost 20 to 30 ps from placement to routing, so a
+       placement at -10 ps can route near -40 ps.
+     - minor
+     - The grade is routed when its placement keeps that margin, and after
+       a third attempt regardless.
+     - fast-place-2 and fast-1
+     - routed on the second placement, which kept +51.2 ps; routing cost
+       23.2 ps
+   * - Crossing and reset bounds longer than the period
+     - The crossing and core_rst_n bounds stay at 1,176 ps, longer than
+       the 1,111 ps period, so a thread-enable write can reach its
+       synchronizer a cycle late.
+     - minor
+     - One variable, sync_bound, sets them to 1,040 ps in the grade's
+       constraints: the period less the first stage's largest setup at SS
+       (56 ps) and a margin. The released constraints keep 1,176 ps.
+     - the crossings and exceptions checks of fast-signoff-1
+     - pass, with max_delays_ns 1.04
+   * - A timing patch that moves a cycle would pass the bench
+     - The bench accepts either order where the order is free, so a change
+       that moved a load's slot claim by one cycle would pass it and still
+       change the completion port.
+     - minor
+     - Each RTL change of the grade passes a lockstep simulation against
+       the metal-only RTL that compares all 33 outputs at six points of
+       every cycle of both clocks over the random, hazards, mau and both
+       reset runs.
+     - ``make fast-lockstep`` and ``make fast-lockstep-fails``
+     - 0 mismatches over 50,150 core_clk cycles; refuses a copy with
+       hrdata driven in a write's data phase (which the bench passes) and
+       one with a late early store
+   * - Power and IR drop rise with the clock
+     - The macros' Liberty power also rises with the clock, so the grade
+       draws about 142 mW and drops about 2.9% against 3%.
+     - minor
+     - Estimate corrected; straps to be strengthened within the same
+       supply pins if the drop exceeds 3%. The integration notes give the
+       grade's current.
+     - the power and IR checks of fast-signoff-1
+     - 141.6 mW and 2.87% (20.1 mV); no strap change needed
+   * - The spare grid follows the macro rows
+     - The spare grid is derived from the macro rows, so it cannot stay
+       fixed if the macros move.
+     - minor
+     - The grid is computed from the macro rows in every build, so it
+       moves with them.
+     - ``make fast-checks`` (spare_islands item)
+     - the grade keeps the released macro rows, so the grid did not move;
+       28 islands on their grid points
+   * - Three sign-off runs at once
+     - Three sign-off runs at once have run the machine out of memory.
+     - minor
+     - make signoff runs the base and the ECO revision side by side, then
+       the metal-only revision, then the grade alone.
+     - the release run of release 1.3
+     - see runs/release_1_3.rst
+   * - The bench's landing sweep at 1.111 ns (found in fast-bench, not in
+       the review)
+     - The hazards run places each CORE_CTRL write by the bench's own AHB
+       timing against core_clk. At 1.111 ns no write that clears EARLY_DIS
+       lands in the commit cycle, so the bench's check of its own sweep
+       fails, on the metal-only RTL as on the grade's, and sign-off's
+       gate-level simulation, coverage and mutants stop on that run.
+     - serious
+     - None possible in the grade: the bench is locked and the grade keeps
+       the metal-only revision's cycle behaviour. The items are listed in
+       signoff/pending, and the bench, coverage and mutants run on the
+       grade's RTL with the bench at 1.176 ns (variant bench850).
+     - fast-signoff-1, fast-bench850-1 and the lockstep's hazards run
+     - open: the grade is not signed off at release bars

@@ -2110,9 +2110,46 @@ The floorplan check takes a band top of its own for the grade, 55.2%
 before the spares' 0.21 points, against 54.5% for the released revisions.
 The metal-only RTL adds about 32 um2 (0.14% of the core) to the base, and
 setup repair at placement at 1.111 ns adds buffers and upsized cells on the
-same outline, which the check allows up to 0.5 points more. The released band stays as
-it is for the three revisions.
+same outline, which the check allows up to 0.5 points more. The released
+band stays as it is for the three revisions.
 
 The grade's sign-off runs alone or after the released revisions', because
 the machine ran out of memory with three sign-off runs at once (run record
 Release 1.2).
+
+15.6 Result
+-----------
+
+One attempt closed the grade (run record The 900 MHz speed grade). With the
+released place stage its placement missed by 52.5 ps, from the load-return
+tag ports into the pick's load registers (fast-place-1). Setup repair at
+placement to a 30 ps margin, the first lever above, gave +51.2 ps placed
+(fast-place-2) and +28.0 ps routed in the layout's own timing (fast-1). No
+placement constraint, further SLVT cells, RTL change or ECO stage was
+needed, and the macro rows and the spare grid stay as released. Table 50
+gives the whole sign-off run fast-signoff-1 on fast-1.
+
+=====================================  ==================================
+Figure                                 fast-signoff-1
+=====================================  ==================================
+Setup at SS, func and shift            +35.9 ps, +653.5 ps
+Hold at FF and at SS                   +4.6 ps, +14.5 ps
+Power, workload at TT                  141.6 mW
+Static IR drop                         2.87% (20.1 mV)
+Cells, synthesized and placed          47,187 and 57,610
+Utilization, placed and routed         54.58% and 56.35%
+SLVT share of the routed cells         3.86%
+Load to address, EARLY_DIS clear, set  2 and 3 cycles
+=====================================  ==================================
+
+Every check of the layout passes. The testbench fails one check of its own
+in the hazards run at 1.111 ns: its sweep of CORE_CTRL writes places each
+write by the bench's AHB timing, and at this period no write that clears
+EARLY_DIS lands in the commit cycle. The metal-only RTL fails it the same
+way at 1.111 ns, and the lockstep simulation finds the grade's outputs equal
+to the metal-only revision's in every cycle. Gate-level simulation,
+coverage and mutants need that run to pass. The four items are listed in
+signoff/pending, so the grade is not signed off at the release bars, and
+the bench, coverage and mutants run on the grade's RTL with the bench at
+1.176 ns (variant bench850 of the configuration).
+

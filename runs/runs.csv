@@ -74,3 +74,9 @@ eco-signoff-7 whole sign-off of eco-12,sign-off,59289,56.70,18.1,0.0,5.5,0,0,228
 eco-signoff-6 whole sign-off of eco-10 (stopped after slack passed),sign-off (stopped),59289,56.70,,,,,,22844,spare_cells.rst
 make-signoff-3 make signoff RELEASE=1 from a clean checkout of a0c096a,sign-off of the base (release); ECO run stopped for memory,57561,56.04,35.4,0.0,5.6,0,0,22844,release_1_2.rst
 release-metal-1 clean checkout of 6b260cc brought to 79f81f0: three revisions rebuilt; ECO and metal-only release runs,sign-off of the ECO and metal-only revisions (release),59289,56.70,18.1,0.0,5.5,0,0,22844,release_1_2.rst
+released-rebuild-1 base; ECO and metal-only rebuilt in the project's build folder after the per-build ECO points,rebuild of the released revisions,,,,,,,,22844,speed_grade.rst
+fast-place-1 900 MHz grade placed with the released place stage,global placement,53229,54.59,-52.5,-135.3,21.9,not read,not run,22844,speed_grade.rst
+fast-place-2 setup repair at placement to a 30 ps margin,global placement,53309,54.58,51.2,0.0,21.9,not read,not run,22844,speed_grade.rst
+fast-1 fast-place-2 routed,detailed route,57610,56.35,28.0,0.0,4.9,12 global-route cells over adjusted capacity,0,22844,speed_grade.rst
+fast-signoff-1 whole sign-off of fast-1 at 1.111 ns,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst
+fast-bench850-1 bench coverage and mutants of the grade's RTL with the bench at 1.176 ns,sign-off (bench),,,,,,,,22844,speed_grade.rst

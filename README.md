@@ -10,7 +10,8 @@ ASAP7 as one flat block at 850 MHz, in three revisions: the base, which
 carries 364 spare cells; an ECO revision that bypasses load data to the base
 address of a dependent load or store; and a metal-only revision, built on the
 ECO revision's spare cells by wires and vias alone, that adds a register bit
-to turn that bypass off. The specification is `doc/spec.rst`, the ports and
+to turn that bypass off. A 900 MHz speed grade has the metal-only revision's
+function, laid out afresh as a drop-in for the 850 MHz block. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the notes for placing the block in the
 core are in `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
@@ -20,31 +21,32 @@ core are in `doc/integration.rst`, and the review of the plan is
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of the three revisions. Base figures come from the whole sign-off run
-signoff-9 on the layout of route-11, ECO figures from eco-signoff-7 on eco-12,
-and metal-only figures from metal-signoff-1 on metal-4, unless another run is
-named. Run names are those of `runs/runs.csv`.
+figures of the three revisions and the 900 MHz grade. Base figures come from
+the whole sign-off run signoff-9 on the layout of route-11, ECO figures from
+eco-signoff-7 on eco-12, metal-only figures from metal-signoff-1 on metal-4,
+and the grade's from fast-signoff-1 on fast-1, unless another run is named.
+Run names are those of `runs/runs.csv`.
 
-| Target | Limit | Base | ECO revision | Metal-only revision |
-|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns, slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) |
-| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS |
-| Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes |
-| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen |
-| Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen |
-| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged |
-| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) |
-| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate |
-| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 | 2.00 |
-| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 | 1.00 |
-| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
-| Branch to redirect port | at most 6 cycles | 4 | 4 | 4 |
-| Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 | 2, and 3 with EARLY_DIS set |
-| ECO: cells moved | at most 1% of the base's placed cells (575) | | 22 (eco-12) | |
-| Metal-only: cells added, moved, resized, removed | 0 | | | 0, 0, 0, 0; 45 spares used, 97 nets routed again |
-| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed |
-| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade |
+|---|---|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +35.9 ps (func), +653.5 ps (shift) |
+| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +4.6 ps at FF, +14.5 ps at SS |
+| Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes | sdc check passes (444, 558, 501 ps) |
+| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen | the base's; drop-in check passes |
+| Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen | the base's pins copied; drop-in check passes |
+| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged | the same (fast-1) |
+| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) | 3.9% of 57,610 cells (fast-1) |
+| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.87% (20.1 mV), estimate |
+| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 | 2.00 | 2.00 |
+| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 | 1.00 | 1.00 |
+| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
+| Branch to redirect port | at most 6 cycles | 4 | 4 | 4 | 4 |
+| Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 | 2, and 3 with EARLY_DIS set | 2, and 3 with EARLY_DIS set |
+| ECO: cells moved | at most 1% of the base's placed cells (575) | | 22 (eco-12) | | |
+| Metal-only: cells added, moved, resized, removed | 0 | | | 0, 0, 0, 0; 45 spares used, 97 nets routed again | |
+| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed | 47,187 synthesized, 57,610 placed |
+| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% with the bench at 1.176 ns (fast-bench850-1); not measured at 1.111 ns |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 with the bench at 1.176 ns (fast-bench850-1); not drawn at 1.111 ns |
 
 Figures of power and IR drop rest on the macro's typical-only timing and
 power view and the 2 mW per macro of the limits, so they are estimates.
@@ -107,7 +109,7 @@ with its version and the step it runs; all their command lines are in
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan checks, a scan shift through every chain, the four-state reset run, and the lock, design and bench of the ECO and metal-only configurations on their patched copies |
+| `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan checks, a scan shift through every chain, the four-state reset run, the lock, design and bench of the ECO, metal-only and 900 MHz configurations on their patched copies, and the grade's RTL proofs, lockstep simulation, flow through global placement and early sign-off run |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make gds` | clock tree, routing, fill, final views and the GDS |
 | `make views` | the base's hand-off views in `build/views/base` |
@@ -115,7 +117,11 @@ with its version and the step it runs; all their command lines are in
 | `make eco-views` | the ECO revision's hand-off views in `build/views/eco` |
 | `make metal` | the metal-only revision on the routed ECO revision's spare cells, in `build/metal` |
 | `make metal-views` | the metal-only revision's hand-off views in `build/views/metal` |
-| `make signoff` | all three revisions from their sources, the sign-off command on all three configurations, the project's own checks and the views; `RELEASE=1` applies the release bars |
+| `make fast` | the 900 MHz grade from the metal-only revision's sources and `eco/nosing_exu_fast.patch`, synthesis to GDS, in `build/fast` |
+| `make fast-views` | the grade's hand-off views in `build/views/fast` |
+| `make fast-rtl-equivalence`, `make fast-lockstep` | the grade's RTL proved equal to the metal-only RTL through its synthesis, and both RTL copies run side by side with every output compared in every cycle |
+| `make fast-checks`, `make fast-paths` | the grade's own checks, the drop-in check against the base's abstract among them, and its worst path of each group placed and routed |
+| `make signoff` | all three revisions and the grade from their sources, the sign-off command on all four configurations (two runs at a time at most, the grade's last), the project's own checks and the views; `RELEASE=1` applies the release bars |
 | `make eco-paths`, `make metal-paths` | the worst setup paths at SS from the load-return ports and through the pick, on the base and the ECO revision, or on the ECO and metal-only revisions |
 | `make sim` | every bench run in the four-state simulator |
 
