@@ -265,10 +265,10 @@ drop-in for the 850 MHz block. Its die is the same 174.474 x 134.730 um,
 its signal pins have the same names on the same edges, layers and
 positions, it leaves the same 909 M7 tracks to the top level, and VDD and
 VSS enter on the same 16 pin shapes each on M9. A top's floorplan
-therefore takes either block without change. Inside the block the macros,
-the power grid behind the M9 pins, the clock tree and the spare islands
-may differ from the 850 MHz revisions, and the abstract's obstructions on
-the lower layers follow the grade's own routing. The port behaviour of
+therefore takes either block without change. Inside the block the clock tree,
+the placement and the routing are the grade's own, and the abstract's
+obstructions on M2 to M6 follow them. The macros, the power grid and the
+spare islands stand where the 850 MHz revisions have them. The port behaviour of
 sections 9 and 10 applies to the grade, so the LSU launches
 lsu<g>_load_valid and lsu<g>_load_tag from a flop at its clock edge, and
 software treats CORE_CTRL as in the metal-only revision.
@@ -300,18 +300,18 @@ hclk, the AHB-Lite budgets and scan shift are unchanged. The grade's tree
 is built afresh, so the top balances its clocks against the grade's own
 arrivals, which its models and constraints hold, and not against Table 3.
 
-The grade draws about 142 mW at TT, about 202 mA per rail at 0.7 V,
-against 135.7 mW and 194 mA of the base. Its static drop is expected near
-2.9% (2.88% on VSS), which leaves the top level's grid about 0.12% to the
-block's pins where the 850 MHz revisions leave 0.24%. If the grade's drop
-exceeds 3%, its M5 and M6 straps are strengthened within the same M9 pins.
-Both figures are estimates scaled from the base by the clock
-(Nosing-EXU Specification, section 15.4), and the grade's sign-off
-replaces them.
+The grade draws 141.6 mW at TT in its sign-off run fast-signoff-1, about
+202 mA per rail at 0.7 V, against 135.7 mW and 194 mA of the base. Its
+static drop is 2.87% (20.1 mV), which leaves the top level's grid about
+0.13% to the block's pins where the 850 MHz revisions leave 0.24%. Both
+figures rest on the macros' typical-only view and the 2 mW per macro of the
+limits, so they are estimates (Nosing-EXU Specification, section 15.6). The
+grade keeps the released power grid.
 
 The grade has the same 12 scan chains on the same ports, chains 0 to 10
 on core_clk and chain 11 on hclk. They are stitched by location in the
-grade's own placement, so their lengths are its own.
+grade's own placement, so their lengths are its own: 915 or 916 flops on
+core_clk and 350 on hclk.
 
 12 Estimates
 ============
