@@ -18,12 +18,13 @@ failed=0
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   echo "=== $name"
   if "$@"; then
-    echo "=== $name: pass"
+    echo "=== $name: pass ($((SECONDS - start)) s)"
     passed=$((passed + 1))
   else
-    echo "=== $name: FAIL"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
     failed=$((failed + 1))
   fi
 }
@@ -56,5 +57,5 @@ step "900 MHz grade: the lockstep refuses faulted copies" make fast-lockstep-fai
 step "900 MHz grade: flow through global placement" make fast-place
 step "900 MHz grade: early sign-off, placed layout" make fast-early
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
