@@ -80,3 +80,4 @@ fast-place-2 setup repair at placement to a 30 ps margin,global placement,53309,
 fast-1 fast-place-2 routed,detailed route,57610,56.35,28.0,0.0,4.9,12 global-route cells over adjusted capacity,0,22844,speed_grade.rst
 fast-signoff-1 whole sign-off of fast-1 at 1.111 ns,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst
 fast-bench850-1 bench coverage and mutants of the grade's RTL with the bench at 1.176 ns,sign-off (bench),,,,,,,,22844,speed_grade.rst
+fast-signoff-2 whole sign-off of fast-1 with the grade's items listed,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst

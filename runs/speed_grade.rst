@@ -6,8 +6,9 @@
 The 900 MHz speed grade
 ##################################
 
-Runs fast-place-1, fast-place-2, fast-1, fast-signoff-1 and fast-bench850-1
-of ``runs.csv``, and released-rebuild-1 for the released revisions. The
+Runs fast-place-1, fast-place-2, fast-1, fast-signoff-1, fast-signoff-2 and
+fast-bench850-1 of ``runs.csv``, and released-rebuild-1 for the released
+revisions. The
 grade is the metal-only revision's function laid out afresh at 1.111 ns
 (Nosing-EXU Specification, section 15).
 
@@ -154,7 +155,14 @@ of the run, so the check depends on the bench and its period, not on the
 grade. Every load-to-address check of the sweep passes. Because the bench is
 locked, the failing run is listed in signoff/pending, and so are the items
 that need every run to pass: gate-level simulation of the hazards run on
-both netlists, coverage and mutants. The configuration's variant bench850
+both netlists, coverage and mutants. fast-signoff-2 ran the whole configuration again on the same layout with
+those rows in place, and its figures are the ones in ``runs/signoff.csv``::
+
+    SIGNOFF OPEN nosing_exu_fast-grade (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The configuration's variant bench850
 runs the bench, coverage and mutants on the grade's RTL with the bench at
 1.176 ns (fast-bench850-1, ``make fast-bench-850``). There every run of the
 bench passes, coverage is 99.01% of lines and 98.23% of branches, and 29 of
