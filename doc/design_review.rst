@@ -560,8 +560,8 @@ the released figures less the 65 ps of the shorter period.
      - The synthesis and floorplan point lists are files that each build
        names (flow/points/); the grade names none, so it keeps no point, no
        point driver and no pick border. The released revisions keep theirs.
-     - released-rebuild-1 and the release run of release 1.3, and the
-       grade's placed and routed paths
+     - released-rebuild-1 and make-signoff-4 (release 1.3, clean
+       checkout), and the grade's placed and routed paths
      - the base, ECO and metal-only netlists, DEF, GDS and abstracts
        rebuild byte for byte; operand registers +45.9 ps and read address
        and select +59.8 ps routed at 1.111 ns
@@ -641,8 +641,11 @@ the released figures less the 65 ps of the shorter period.
      - minor
      - make signoff runs the base and the ECO revision side by side, then
        the metal-only revision, then the grade alone.
-     - the release run of release 1.3
-     - see runs/release_1_3.rst
+     - make-signoff-4, the release run of release 1.3
+     - the base and the ECO revision signed off side by side with the
+       metal-only revision and the grade building, then the metal-only
+       revision and the grade alone; no run ran out of memory, and the run
+       took 138 minutes
    * - The bench's landing sweep at 1.111 ns (found in fast-bench, not in
        the review)
      - The hazards run places each CORE_CTRL write by the bench's own AHB

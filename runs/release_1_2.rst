@@ -51,3 +51,8 @@ failed in 14 minutes on a clean clone of commit 1f68da5 with an empty HOME.
 
 The base's release verdict rests on make-signoff-3, whose inputs equal
 those of release-metal-1 byte for byte.
+
+make-signoff-3's own lock line had nothing to compare. The lock line of
+``excerpts/release_1_2_base.txt`` is therefore that of make-signoff-4 (run
+record Release 1.3), which ran beside the project's other files and rebuilt
+the same base byte for byte.

@@ -81,3 +81,4 @@ fast-1 fast-place-2 routed,detailed route,57610,56.35,28.0,0.0,4.9,12 global-rou
 fast-signoff-1 whole sign-off of fast-1 at 1.111 ns,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst
 fast-bench850-1 bench coverage and mutants of the grade's RTL with the bench at 1.176 ns,sign-off (bench),,,,,,,,22844,speed_grade.rst
 fast-signoff-2 whole sign-off of fast-1 with the grade's items listed,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst
+make-signoff-4 make signoff RELEASE=1 from a clean checkout of 71cd6af beside the lock,sign-off of the four configurations (release); the grade's figures,57610,56.35,35.9,0.0,4.6,0,0,22844,release_1_3.rst

@@ -181,6 +181,9 @@ netlist, DEF, GDS and abstract came out byte for byte as before (MD5 of 13
 files, among them build/flow/6_final.gds ``de422306f3eb714ac8f013b1b17cc97c``
 and build/metal/flow/6_final.gds ``ad3e084ab706382ed6c6eb35398ea5cd``). The
 ECO's patch was computed again on the way, and came out the same.
+make-signoff-4, from a clean checkout of 71cd6af, rebuilt the same 13 files
+byte for byte again, and the grade's netlist, DEF, GDS and abstract the same
+as fast-1 (run record Release 1.3).
 
 5 Not done or not checked
 =========================

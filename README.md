@@ -24,7 +24,7 @@ The table gives each target of the specification against the measured
 figures of the three revisions and the 900 MHz grade. Base figures come from
 the whole sign-off run signoff-9 on the layout of route-11, ECO figures from
 eco-signoff-7 on eco-12, metal-only figures from metal-signoff-1 on metal-4,
-and the grade's from fast-signoff-1 on fast-1, unless another run is named.
+and the grade's from fast-signoff-2 on fast-1, unless another run is named.
 Run names are those of `runs/runs.csv`.
 
 | Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade |
@@ -53,11 +53,12 @@ power view and the 2 mW per macro of the limits, so they are estimates.
 
 ## Status
 
-All three revisions are signed off by whole sign-off runs: the base in
-signoff-9, the ECO revision in eco-signoff-7 and the metal-only revision in
-metal-signoff-1, each SIGNOFF PASS in both modes at every corner with
-`signoff/pending` empty. The project's own checks passed on all three
-layouts (`runs/spare_cells.rst`, `runs/metal_revision.rst`).
+The three 850 MHz revisions are signed off by whole sign-off runs: the base
+in signoff-9, the ECO revision in eco-signoff-7 and the metal-only revision
+in metal-signoff-1, each SIGNOFF PASS in both modes at every corner, and
+again with the release bars in make-signoff-4 (release 1.3). The project's
+own checks passed on all three layouts (`runs/spare_cells.rst`,
+`runs/metal_revision.rst`).
 
 The base carries 28 islands of spare cells on a fixed grid (specification,
 section 10.9). The ECO revision was rebuilt on it with every spare unused: its
@@ -67,14 +68,51 @@ faster Vt after routing. The metal-only revision adds CORE_CTRL.EARLY_DIS at
 mapped onto 37 spare gates and 4 spare flops, with 4 spare buffers on long
 nets, and changed the wiring of M1 to M7 alone.
 
-Open or weak: the ECO's patch is larger than the 150 cells planned and takes
-about 100 ps from the base's pick paths, so the ECO and metal-only revisions
-keep +18.1 ps of setup slack; hold at FF keeps +5.5 ps; no mutant of
-sign-off's draws falls in the metal-only revision's new logic, which faulted
-copies of its RTL test instead; the synchronizer's two spare flops sit in two
-islands about 25 um apart; and an early op may fire in the commit cycle of
-another, which the reviewed structure did not allow (specification, section
-13.4).
+The 900 MHz grade (specification, section 15; `runs/speed_grade.rst`) meets
+every check of its layout at 1.111 ns in fast-signoff-2: setup +35.9 ps at
+SS, hold +4.6 ps at FF, IR drop 2.87%, DRC and LVS clean, the drop-in check
+against the base's abstract, and its own checks. **It is not signed off.**
+At 1.111 ns the locked testbench's hazards run fails one check of its own
+sweep of CORE_CTRL landings, on the metal-only RTL as well, so its bench,
+gate-level simulation, coverage and mutants items stay open in
+`signoff/pending` and the verdict is SIGNOFF OPEN. With the bench at 1.176 ns
+the grade's RTL passes every run, with 99.01% and 98.23% coverage and 29 of
+30 and 20 of 20 mutants caught (fast-bench850-1).
+
+Open or weak: the grade's four bench items above; the ECO's patch is larger
+than the 150 cells planned and takes about 100 ps from the base's pick paths,
+so the ECO and metal-only revisions keep +18.1 ps of setup slack; hold at FF
+keeps +5.5 ps (+4.6 ps in the grade); no mutant of sign-off's draws falls in
+the metal-only revision's new logic, which faulted copies of its RTL test
+instead; the synchronizer's two spare flops sit in two islands about 25 um
+apart; and an early op may fire in the commit cycle of another, which the
+reviewed structure did not allow (specification, section 13.4).
+
+## Release 1.3
+
+Release 1.3 is the commit that adds this section. It holds the three 850 MHz
+revisions as released in 1.2 and the 900 MHz grade, which is listed and not
+signed off (`runs/release_1_3.rst`).
+
+- One `make signoff RELEASE=1` (make-signoff-4, 138 minutes) ran on a clean
+  checkout of commit 71cd6af beside the lock, so every lock check compared
+  and passed. It rebuilt the base, the ECO and the metal-only revisions byte
+  for byte the same as released, and the grade the same as fast-1.
+- With the release bars the base (29 passed), the ECO revision (30 passed)
+  and the metal-only revision (30 passed) gave SIGNOFF PASS, and their
+  proofs, own checks and views passed.
+- The grade gave SIGNOFF FAIL under the release bars on its four listed
+  items (the testbench's sweep check in the hazards run at 1.111 ns, and the
+  gate-level simulation, coverage and mutants that need that run) and on
+  its record, which fast-signoff-2 has since written. Its timing, IR drop,
+  DRC, LVS and every other check passed, and so did its proofs, own checks,
+  drop-in check, lockstep simulation and views.
+- The commits after 71cd6af change documents and records, print each step's
+  time in the landing test, and name the 850 MHz constraints in the ECO and
+  metal-only layout stamps. That last fix stops a make call of the grade
+  from making the next call lay out the ECO and metal-only revisions again,
+  which make-signoff-4 did once with the same files; it changes no output.
+- Open after 1.3: the items of the status above.
 
 ## Release 1.2
 
