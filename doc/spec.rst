@@ -2151,5 +2151,9 @@ to the metal-only revision's in every cycle. Gate-level simulation,
 coverage and mutants need that run to pass. The four items are listed in
 signoff/pending, so the grade is not signed off at the release bars, and
 the bench, coverage and mutants run on the grade's RTL with the bench at
-1.176 ns (variant bench850 of the configuration).
+1.176 ns (variant bench850 of the configuration). There every run passes,
+with 99.01% of lines and 98.23% of branches covered and 29 of 30 and 20 of
+20 mutants caught (fast-bench850-1). fast-signoff-2 on the same layout,
+with the four items listed, gives SIGNOFF OPEN, and the release run
+make-signoff-4 rebuilt the grade byte for byte from a clean checkout.
 
