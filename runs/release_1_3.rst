@@ -67,6 +67,8 @@ check passed.
 3 Landing test
 ==============
 
-``make test`` through ``.ci/run`` gave 20 passed and 0 failed in 22
-minutes on a clean clone of commit 33cf23a with an empty HOME, beside a
-whole sign-off run of the grade.
+``make test`` through ``.ci/run`` gave 20 passed and 0 failed in 1,159 s
+(19 minutes) on a clean clone of commit 4ec3f8d with an empty HOME. The
+grade's steps took 509 s of it, its early sign-off run 194 s. An earlier
+run on commit 33cf23a, beside a whole sign-off run of the grade, took 22
+minutes.
