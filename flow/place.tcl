@@ -91,12 +91,22 @@ foreach tie [lsort -unique [lmap cell [get_cells -quiet -filter "ref_name =~ TIE
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
 
+# a grade's settings may hold synchronizer stages side by side
+set sync_side_by_side [expr {[info exists sync_pairs_side_by_side] && $sync_pairs_side_by_side}]
+if {$sync_side_by_side} {
+  source [file dirname [info script]]/sync_pairs.tcl
+  sync_pairs_join $block
+}
+
 estimate_parasitics -placement
 repair_design
 if {$place_setup_margin ne ""} {
   flow_repair_setup $place_setup_margin
 }
 detailed_placement
+if {$sync_side_by_side} {
+  sync_pairs_fix $block $sync_pair_limit
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
