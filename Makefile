@@ -96,14 +96,14 @@ signoff-metal:
 	exit $$status
 
 # The grade adds its RTL proofs, the lockstep against the metal-only RTL,
-# the drop-in check among its own checks, and mutants and coverage with the
-# bench at the 850 MHz period.
+# the drop-in check among its own checks, and the landing sweep across core
+# periods with its faulted copy.
 signoff-fast:
 	$(MAKE) fast fast-rtl-equivalence fast-rtl-equivalence-fails fast-equivalence; status=$$?; \
 	signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_fast || status=1; \
 	$(MAKE) fast-checks || status=1; \
 	$(MAKE) fast-lockstep fast-lockstep-fails || status=1; \
-	$(MAKE) fast-bench-850 || status=1; \
+	$(MAKE) fast-landing fast-landing-fault || status=1; \
 	$(MAKE) fast-views || status=1; \
 	exit $$status
 

@@ -3,7 +3,9 @@
 # ============================================================================
 # Applied to a copy of the metal-only revision's patched sources (patch -p1).
 # It takes off the keep and dont_touch attributes that held the ECO's
-# structure, and changes no logic.
+# structure, and changes no logic. In the testbench it changes only the
+# schedule of the CORE_CTRL landing sweep, which is worked out from the two
+# clocks' periods.
 
 diff --git a/rtl/exu_ahb_regs.sv b/rtl/exu_ahb_regs.sv
 --- a/rtl/exu_ahb_regs.sv
@@ -104,3 +106,209 @@ diff --git a/rtl/exu_pick.sv b/rtl/exu_pick.sv
  
      always_comb begin
        base_slot                = '0;
+diff --git a/tb/nosing_exu_tb.sv b/tb/nosing_exu_tb.sv
+--- a/tb/nosing_exu_tb.sv
++++ b/tb/nosing_exu_tb.sv
+@@ -2642,57 +2642,161 @@
+   endtask
+ 
+   // A CORE_CTRL write that reaches the core around an early pick. The
+-  // load's data is on the port in cycle fire, and the write is posted
+-  // LANDING_FIRST to LANDING_LAST cycles before it, setting and clearing
+-  // EARLY_DIS in turn. Each sweep starts one core cycle later than the one
+-  // before, which moves the hclk edges against the fire cycle by about half
+-  // an hclk period, so that the write's effect meets every cycle around
+-  // the early pick. The new value acts from the cycle opened by the
+-  // second or third core_clk edge after the hclk edge that ends the data
+-  // phase, so the fire cycle keeps the old value where the second edge
++  // load's data is on the port in cycle fire, and the write is posted in
++  // the cycle LANDING_FIRST to LANDING_LAST cycles before it, setting and
++  // clearing EARLY_DIS in turn. The new value acts from the cycle opened by
++  // the second or third core_clk edge after the hclk edge that ends the
++  // data phase, so the fire cycle keeps the old value where the second edge
+   // opens a later cycle and takes the new one where the third opens it or
+   // an earlier one. The old value in the fire cycle and the new one in the
+   // commit cycle must still commit the early op. Every case takes the store
+   // exactly once, with the address from its load.
+-  localparam int LANDING_FIRST  = 3;
+-  localparam int LANDING_LAST   = 9;
+-  localparam int LANDING_SWEEPS = 3;
++  //
++  // Where a write lands depends on how the hclk edges fall against the
++  // core cycles, and whole-cycle shifts visit only some of those phases at
++  // a given ratio of the periods. Each sweep therefore ends the data phase
++  // in a chosen cycle after the post cycle, and the fire cycle and the post
++  // time are worked out from both clocks' measured periods.
++  localparam int  LANDING_FIRST   = 3;
++  localparam int  LANDING_LAST    = 9;
++  localparam int  LANDING_SWEEPS  = 3;
++  localparam int  LANDING_HORIZON = 64;
++  localparam real LANDING_GUARD   = 0.1;
++
++  // the master acts this long after each hclk edge (exu_tb_ahb)
++  localparam real MASTER_DELAY = 0.2;
++
++  realtime hclk_rise [$];
++
++  always @(posedge hclk) begin
++    hclk_rise.push_back($realtime);
++    if (hclk_rise.size() > 2) begin
++      void'(hclk_rise.pop_front());
++    end
++  end
++
++  // Data-phase ends, counted in core cycles after the post cycle, that hold
++  // at every phase of the two clocks: the whole cycle, less the guard at
++  // both edges, lies after the earliest end of a write posted at the start
++  // of the post cycle and before the latest end of one posted at its close.
++  function automatic void landing_offsets(output int offsets [$]);
++    int      last;
++    realtime core_period;
++    realtime hclk_period;
++    realtime earliest;
++    realtime latest;
++
++    void'(rise_time.last(last));
++    core_period = rise_time[last] - rise_time[last - 1];
++    hclk_period = hclk_rise[1] - hclk_rise[0];
++    earliest = 2 * hclk_period - MASTER_DELAY + 2 * LANDING_GUARD;
++    latest = 3 * hclk_period - MASTER_DELAY + core_period - 2 * LANDING_GUARD;
++    offsets = {};
++    for (int offset = 0; offset * core_period < latest; offset++) begin
++      if (offset * core_period + LANDING_GUARD >= earliest &&
++          (offset + 1) * core_period - LANDING_GUARD <= latest) begin
++        offsets.push_back(offset);
++      end
++    end
++  endfunction
++
++  // The first fire cycle from earliest on whose post cycle, lead cycles
++  // before it, can post a write that ends its data phase at an hclk edge in
++  // the cycle offset cycles after the post cycle, clear of both core edges.
++  // The master takes the address at the second hclk edge before that end,
++  // so the post falls in the hclk period ahead of it.
++  function automatic bit landing_schedule(int earliest, int lead, int offset, output int fire,
++                                          output realtime post_time);
++    int      last;
++    int      edge_index;
++    realtime core_period;
++    realtime hclk_period;
++    realtime post_open;
++    realtime end_open;
++    realtime end_edge;
++    realtime first;
++    realtime final_time;
++
++    void'(rise_time.last(last));
++    core_period = rise_time[last] - rise_time[last - 1];
++    hclk_period = hclk_rise[1] - hclk_rise[0];
++    for (int candidate = earliest; candidate < earliest + LANDING_HORIZON; candidate++) begin
++      post_open = rise_time[last] + (candidate - lead - last) * core_period;
++      end_open = post_open + offset * core_period;
++      edge_index = int'($ceil((end_open + LANDING_GUARD - hclk_rise[1]) / hclk_period));
++      end_edge = hclk_rise[1] + edge_index * hclk_period;
++      if (end_edge > end_open + core_period - LANDING_GUARD) begin
++        continue;
++      end
++      first = end_edge - 3 * hclk_period + MASTER_DELAY + LANDING_GUARD;
++      final_time = end_edge - 2 * hclk_period + MASTER_DELAY - LANDING_GUARD;
++      if (first < post_open + LANDING_GUARD) begin
++        first = post_open + LANDING_GUARD;
++      end
++      if (final_time > post_open + core_period - LANDING_GUARD) begin
++        final_time = post_open + core_period - LANDING_GUARD;
++      end
++      if (first <= final_time && first > $realtime) begin
++        fire = candidate;
++        post_time = (first + final_time) / 2.0;
++        return 1'b1;
++      end
++    end
++    return 1'b0;
++  endfunction
+ 
+   task automatic early_disable_landing(int group);
+-    int    lane;
+-    int    start;
+-    int    fire;
+-    int    lead;
+-    int    shift;
+-    int    id;
+-    int    load_key;
+-    int    store_key;
+-    int    second_edge;
+-    int    cycles;
+-    int    expected;
+-    int    in_fire [2];
+-    int    in_commit [2];
+-    bit    value;
+-    string setting;
+-    string name;
++    int      lane;
++    int      start;
++    int      fire;
++    int      lead;
++    int      offset;
++    int      offsets [$];
++    int      sweeps;
++    int      id;
++    int      load_key;
++    int      store_key;
++    int      second_edge;
++    int      cycles;
++    int      expected;
++    int      in_fire [2];
++    int      in_commit [2];
++    bit      value;
++    realtime post_time;
++    string   setting;
++    string   name;
+ 
+     lane = group * GROUP_THREADS;
+     in_fire = '{0, 0};
+     in_commit = '{0, 0};
+-    for (int i = 0; i < 2 * LANDING_SWEEPS * (LANDING_LAST - LANDING_FIRST + 1); i++) begin
++    landing_offsets(offsets);
++    if (offsets.size() == 0) begin
++      env.fail($sformatf("group %0d: no data-phase end holds at every phase of the clocks", group));
++    end
++    sweeps = (offsets.size() > LANDING_SWEEPS) ? offsets.size() : LANDING_SWEEPS;
++    if (offsets.size() != 0) begin
++      $display("note: group %0d: EARLY_DIS writes end their data phase %0d to %0d cycles after the post cycle, %0d sweeps",
++               group, offsets[0], offsets[$], sweeps);
++    end
++    for (int i = 0; i < 2 * sweeps * (LANDING_LAST - LANDING_FIRST + 1) && offsets.size() != 0; i++) begin
+       value = (i % 2 == 0);
+       lead = LANDING_FIRST + (i / 2) % (LANDING_LAST - LANDING_FIRST + 1);
+-      shift = (i / 2) / (LANDING_LAST - LANDING_FIRST + 1);
++      offset = offsets[((i / 2) / (LANDING_LAST - LANDING_FIRST + 1)) % offsets.size()];
+       setting = value ? "set" : "cleared";
+       name = $sformatf("group %0d EARLY_DIS %s, written from %0d cycles before the fire cycle", group, setting,
+                        lead);
+       wait_quiescent(DRAIN_LIMIT, name);
+-      start = env.cycle + 8 + shift;
+-      fire = start + FIRE_DELAY;
++      if (!landing_schedule(env.cycle + 8 + FIRE_DELAY, lead, offset, fire, post_time)) begin
++        env.fail($sformatf("%s: no fire cycle within %0d cycles ends the data phase %0d cycles after the post",
++                           name, LANDING_HORIZON, offset));
++        continue;
++      end
++      start = fire - FIRE_DELAY;
+       env.return_at[group] = fire;
+       env.add_op_at(lane, env.op_load(20, 1'b0, 1, 64'h1800 + 64'(group * 512 + i * 8)), start);
+       env.add_op_at(lane, env.op_store(2, 1'b0, 20, 64'h70), start + 1);
+       wait_until(fire - lead - 1);
++      #(post_time - $realtime);
+       id = ahb.post(1'b1, REG_CORE_CTRL, {31'h7FFF_FFFF, value});
+       core_control = 32'(value);
+       ahb.wait_done(id);
+@@ -2741,6 +2845,9 @@
+       end
+     end
+ 
++    $display("note: group %0d: CORE_CTRL writes reached the fire cycle %0d and %0d times and the commit cycle %0d and %0d times (set, cleared)",
++             group, in_fire[1], in_fire[0], in_commit[1], in_commit[0]);
++
+     // the sweep must have met the fire cycle and the commit cycle both ways
+     if (in_fire[0] == 0 || in_fire[1] == 0 || in_commit[0] == 0 || in_commit[1] == 0) begin
+       env.fail($sformatf("group %0d: CORE_CTRL writes reached the fire cycle %0d and %0d times and the commit cycle %0d and %0d times (set, cleared), each needs one",

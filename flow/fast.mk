@@ -151,9 +151,9 @@ fast-checks: fast $(FAST_DESIGN)
 fast-bench: $(FAST_DESIGN)
 	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench --out build/signoff/fast-bench
 
-# Mutants and coverage of the grade's RTL with the bench at the 850 MHz
-# period, since at 1.111 ns the bench's hazards run fails its sweep check
-# and sign-off then draws no mutant and measures no coverage.
+# Bench, mutants and coverage of the grade's RTL with the bench at the
+# 850 MHz period. Release 1.3 recorded them so, while the landing sweep of
+# the metal-only revision's bench failed at 1.111 ns.
 FAST_DESIGN_850 := $(FAST_DIR)/design_850.json
 
 $(FAST_DESIGN_850): $(FAST_DESIGN)
@@ -171,18 +171,12 @@ fast-bench-850: $(FAST_DESIGN_850)
 # ----------------------------------------------------------------------------
 # The grade's RTL and the metal-only revision's run side by side under the
 # testbench, and every output is compared in every cycle of both clocks.
-# At 1.111 ns the bench's sweep of CORE_CTRL write landings never meets the
-# commit cycle with the bit cleared, whichever RTL runs, because the landing
-# follows from the bench's own AHB timing; that check of the sweep is let
-# fail in the hazards run, by name, and sign-off's bench check lists it.
 FAST_LOCKSTEP        := $(FAST_DIR)/lockstep
 FAST_LOCKSTEP_FAULTS := hrdata_write early_store
-FAST_BENCH_ALLOWED   := CORE_CTRL writes reached the fire cycle
 
 .PHONY: fast-lockstep fast-lockstep-fails
 fast-lockstep: $(FAST_DESIGN) $(METAL_DESIGN)
-	SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) \
-	  --allow-bench-failure "$(FAST_BENCH_ALLOWED)" $(FAST_SRC) $(METAL_SRC) $(FAST_LOCKSTEP)
+	SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) $(FAST_SRC) $(METAL_SRC) $(FAST_LOCKSTEP)
 
 # Each faulted copy of the grade must stop on a mismatch, not on another
 # failure.
@@ -190,8 +184,7 @@ fast-lockstep-fails: $(FAST_DESIGN) $(METAL_DESIGN)
 	@failed=0; for fault in $(FAST_LOCKSTEP_FAULTS); do \
 	  bad=$(FAST_LOCKSTEP)/bad/$$fault; \
 	  python3 tests/cases/lockstep_fault.py $$fault $(FAST_SRC) $$bad/src || exit 1; \
-	  SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) \
-	    --allow-bench-failure "$(FAST_BENCH_ALLOWED)" $$bad/src $(METAL_SRC) $$bad > $$bad/result.txt; \
+	  SIMULATOR="$(LOCKSTEP_SIM)" python3 scripts/lockstep_sim.py --period-ns $(FAST_PERIOD_NS) $$bad/src $(METAL_SRC) $$bad > $$bad/result.txt; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q 'lockstep mismatch' $$bad/result.txt; then \
 	    echo "refused $$fault: $$(grep -m1 'lockstep mismatch' $$bad/result.txt | cut -c1-220)"; \
@@ -216,3 +209,73 @@ fast-paths: fast
 	  $(PNR) flow/group_paths.tcl > $(FAST_DIR)/paths_metal.log 2>&1 || { tail -20 $(FAST_DIR)/paths_metal.log; exit 1; }
 	@paste -d'|' $(FAST_DIR)/paths_placed.txt $(FAST_DIR)/paths_routed.txt $(FAST_DIR)/paths_metal.txt | \
 	  awk -F'|' '{ printf "%-24s %10s %10s %10s\n", substr($$1,1,24), substr($$1,26,8), substr($$2,26,8), substr($$3,26,8) }'
+
+# ----------------------------------------------------------------------------
+# CORE_CTRL landing sweep across core periods
+# ----------------------------------------------------------------------------
+# The hazards run alone on the grade's RTL at core periods from 1.0 to
+# 1.25 ns, with hclk at 2.5 ns. Each run gives, for both groups, how often
+# the sweep's writes reached the fire and the commit cycle with EARLY_DIS
+# set and cleared.
+FAST_LANDING         := $(FAST_DIR)/landing
+FAST_LANDING_PERIODS := 1.000 1.060 1.111 1.176 1.250
+
+# design file of the hazards run alone: $(1) output, $(2) period, $(3) sources
+define landing_design
+	@mkdir -p $(dir $(1))
+	@python3 -c 'import json; d = json.load(open("$(FAST_DESIGN)")); \
+	  d["files"] = [f.replace("$(FAST_SRC)/", "$(3)/") for f in d["files"]]; \
+	  d["bench"]["files"] = [f.replace("$(FAST_SRC)/", "$(3)/") for f in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"] = ["+test=hazards"]; \
+	  d["clocks"][0].update(period_ns=$(2), target_ns=$(2)); \
+	  json.dump(d, open("$(1)", "w"), indent=2)'
+endef
+
+# hazards run of one design file: $(1) name under $(FAST_LANDING)
+landing_run = signoff run signoff/$(TOP)_fast.toml -D variant=landing -D design=landing/$(1).json --only bench \
+                --out build/signoff/fast-landing-$(1) > $(FAST_LANDING)/$(1).log 2>&1
+
+.PHONY: fast-landing fast-landing-fault
+fast-landing: $(FAST_DESIGN)
+	@failed=0; for period in $(FAST_LANDING_PERIODS); do \
+	  name=period_$$(echo $$period | tr -d .); \
+	  $(MAKE) --no-print-directory landing-design NAME=$$name PERIOD=$$period SOURCES=$(FAST_SRC); \
+	  if $(call landing_run,$$name); then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  echo "$$period ns $$verdict: $$(grep -h 'CORE_CTRL writes reached' build/signoff/fast-landing-$$name/bench/*.log \
+	    | sed 's/^.*group \([01]\): CORE_CTRL writes reached the fire cycle \([0-9]*\) and \([0-9]*\) times and the commit cycle \([0-9]*\) and \([0-9]*\) times.*$$/group \1 fire \2 \3 commit \4 \5;/' | tr '\n' ' ')"; \
+	done; exit $$failed
+
+.PHONY: landing-design
+landing-design:
+	$(call landing_design,$(FAST_LANDING)/$(NAME).json,$(PERIOD),$(SOURCES))
+
+# A faulted copy of the grade's RTL whose group 0 drops the base pick in the
+# cycle in which EARLY_DIS clears. Under the metal-only revision's schedule
+# at 1.111 ns, which lands no clearing write of group 0 in the commit cycle,
+# the hazards run fails only the sweep's own check, as it does on the
+# unfaulted RTL, and the fault goes unseen. Under the grade's schedule the
+# run must fail on the dropped pick.
+fast-landing-fault: $(FAST_DESIGN) $(METAL_DESIGN)
+	@python3 tests/cases/landing_fault.py $(FAST_SRC) $(FAST_LANDING)/fault_grade
+	@python3 tests/cases/landing_fault.py $(FAST_SRC) $(FAST_LANDING)/fault_metal $(METAL_SRC)
+	@$(MAKE) --no-print-directory landing-design NAME=fault_grade PERIOD=$(FAST_PERIOD_NS) \
+	  SOURCES=$(FAST_LANDING)/fault_grade
+	@$(MAKE) --no-print-directory landing-design NAME=fault_metal PERIOD=$(FAST_PERIOD_NS) \
+	  SOURCES=$(FAST_LANDING)/fault_metal
+	@$(call landing_run,fault_metal); \
+	  failures=$$(grep -h '^BENCH FAIL' build/signoff/fast-landing-fault_metal/bench/*.log \
+	    | grep -v '^BENCH FAIL [0-9]* mismatches$$'); \
+	  if [ -z "$$failures" ] || echo "$$failures" | grep -qv 'CORE_CTRL writes reached the fire cycle'; then \
+	    echo "$$failures" | head -3 | cut -c1-240; \
+	    echo "under the metal-only revision's sweep the faulted copy did not fail the sweep's own check alone"; exit 1; \
+	  fi; \
+	  echo "$$failures" | cut -c1-200; \
+	  echo "under the metal-only revision's sweep the faulted copy fails only the sweep's own check"
+	@if $(call landing_run,fault_grade); then \
+	  echo "the grade's sweep passed the faulted copy"; exit 1; \
+	elif ! grep -q '^FAIL  bench' $(FAST_LANDING)/fault_grade.log; then \
+	  tail -5 $(FAST_LANDING)/fault_grade.log; echo "the hazards run did not reach a verdict on the faulted copy"; exit 1; \
+	else \
+	  grep -h 'BENCH FAIL' build/signoff/fast-landing-fault_grade/bench/*.log | head -3 | cut -c1-240; \
+	  echo "the grade's sweep refuses the faulted copy, as it must"; \
+	fi

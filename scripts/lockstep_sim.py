@@ -291,10 +291,9 @@ def wrapper(top, header, parameters, ports, clocks):
 # Runs
 # ----------------------------------------------------------------------------
 SUMMARY = re.compile(r"^LOCKSTEP compared (.*) cycles, (\d+) samples of \d+ outputs, (\d+) mismatches$")
-FAIL_COUNT = re.compile(r"^BENCH FAIL \d+ mismatches$")
 
 
-def judge(status, text, allowed=None):
+def judge(status, text):
     lines = text.rstrip("\n").splitlines()
     mismatch = next((line for line in lines if line.startswith("LOCKSTEP MISMATCH")), None)
     if mismatch:
@@ -309,11 +308,6 @@ def judge(status, text, allowed=None):
     if int(summary.group(3)) != 0 or not counts or min(counts) == 0 or int(summary.group(2)) == 0:
         return False, f"summary without compares or with mismatches: {lines[-1]}"
 
-    # A failure of the bench's own checks passes only where every one of
-    # them is the allowed one, and then is named in the verdict.
-    failures = [line for line in lines if line.startswith("BENCH FAIL") and not FAIL_COUNT.match(line)]
-    if allowed and lines[-2:-1] != ["BENCH PASS"] and failures and all(allowed in line for line in failures):
-        return True, f"{summary.group(1)} cycles; the bench's own check failed as allowed: {failures[0]}"
     if status != 0:
         return False, f"exit {status}, {compared}{error}"
     if len(lines) < 2 or lines[-2] != "BENCH PASS":
@@ -327,8 +321,6 @@ def main():
     parser.add_argument("--period-ns", required=True, type=float)
     parser.add_argument("--run", action="append", help="bench plusargs of one run (default: the six lockstep runs)")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per run")
-    parser.add_argument("--allow-bench-failure", metavar="TEXT",
-                        help="a bench failure whose every line holds TEXT does not fail the lockstep")
     parser.add_argument("grade")
     parser.add_argument("reference")
     parser.add_argument("out")
@@ -414,7 +406,7 @@ def main():
         if status is None:
             passed, reason = False, f"time-out after {arguments.timeout} s"
         else:
-            passed, reason = judge(status, read(log), arguments.allow_bench_failure)
+            passed, reason = judge(status, read(log))
         if passed:
             print(f"pass {run} ({reason}, {seconds:.1f} s)")
         else:

@@ -6,10 +6,9 @@ include = "signoff/nosing_exu_fast.limits.toml"
 name    = "nosing_exu_fast-$variant"
 design  = "build/fast/$design"
 
-# The testbench runs at the period of design.json. At 1.111 ns its hazards
-# run fails the sweep check of CORE_CTRL landings (signoff/pending), which
-# stops mutants and coverage. These also run on the grade's RTL with the
-# bench at the 850 MHz period, as the variant bench850 (make fast-bench-850).
+# The testbench runs at the period of design.json, 1.111 ns. The variant
+# bench850 runs it on the grade's RTL at the 850 MHz period instead (make
+# fast-bench-850), which release 1.3 recorded.
 [vars]
 variant = "grade"
 design  = "design.json"
