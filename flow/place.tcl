@@ -17,6 +17,17 @@ global_placement -skip_io -density $place_density
 # their flops join the chains; they are fixed from here on.
 source [file dirname [info script]]/spares.tcl
 spare_islands $block
+
+# A grade's settings may hold each synchronizer's stages side by side. They
+# are paired and fixed before the chains are stitched, so that a first
+# stage's scan output goes to a near flop and its path to the second stage
+# gets no repair buffer.
+if {[info exists sync_pairs_side_by_side] && $sync_pairs_side_by_side} {
+  source [file dirname [info script]]/sync_pairs.tcl
+  sync_pairs_join $block
+  detailed_placement
+  sync_pairs_fix $block $sync_pair_limit
+}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # pins follow the placed logic; their edge regions, groups and the free
@@ -91,22 +102,12 @@ foreach tie [lsort -unique [lmap cell [get_cells -quiet -filter "ref_name =~ TIE
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
 
-# a grade's settings may hold synchronizer stages side by side
-set sync_side_by_side [expr {[info exists sync_pairs_side_by_side] && $sync_pairs_side_by_side}]
-if {$sync_side_by_side} {
-  source [file dirname [info script]]/sync_pairs.tcl
-  sync_pairs_join $block
-}
-
 estimate_parasitics -placement
 repair_design
 if {$place_setup_margin ne ""} {
   flow_repair_setup $place_setup_margin
 }
 detailed_placement
-if {$sync_side_by_side} {
-  sync_pairs_fix $block $sync_pair_limit
-}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

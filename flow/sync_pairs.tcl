@@ -4,10 +4,11 @@
 
 # The second stage of a synchronizer drives the logic of its domain, so the
 # placer pulls it toward its loads and leaves the first stage behind, up to
-# 130 um away. Each first stage is moved onto its second stage after global
-# placement, legalization sets the two side by side, and both are then fixed
-# so that no later stage pulls them apart. The crossing into the first stage
-# is bounded by the constraints' max delay, which a longer wire still meets.
+# 130 um away. Each first stage is moved onto its second stage after the
+# first global placement, legalization sets the two side by side, and both
+# are then fixed, so that no later stage pulls them apart. The crossing
+# into the first stage is bounded by the constraints' max delay, which a
+# longer wire still meets.
 set sync_pair_limit 4.0
 
 proc sync_pairs {block} {
