@@ -39,6 +39,7 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
 include flow/views.mk
+include flow/sync.mk
 
 synth: $(SYNTH_NETLIST)
 
