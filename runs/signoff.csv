@@ -49,20 +49,20 @@ nosing_exu_fast-grade,bench_int_ops_per_cycle,2
 nosing_exu_fast-grade,bench_load_to_address_cycles,2
 nosing_exu_fast-grade,bench_load_to_address_disabled_cycles,3
 nosing_exu_fast-grade,bench_multiply_passes,2
-nosing_exu_fast-grade,cell_area_um2,8514.09
+nosing_exu_fast-grade,cell_area_um2,8480.97
 nosing_exu_fast-grade,core_area_um2,22843.7
 nosing_exu_fast-grade,die_area_um2,23506.9
 nosing_exu_fast-grade,excepted_endpoints,1132
 nosing_exu_fast-grade,exceptions,8
 nosing_exu_fast-grade,fp_mul_rate_per_pass,1
-nosing_exu_fast-grade,hold_slack_ns,0.004644
+nosing_exu_fast-grade,hold_slack_ns,0.00614
 nosing_exu_fast-grade,max_delays_ns,1.04
 nosing_exu_fast-grade,period_ns,1.111
-nosing_exu_fast-grade,power_mw,141.571
-nosing_exu_fast-grade,setup_slack_ns,0.035883
+nosing_exu_fast-grade,power_mw,141.585
+nosing_exu_fast-grade,setup_slack_ns,0.042011
 nosing_exu_fast-grade,synth_cells,47187
 nosing_exu_fast-grade,timed_endpoints,45396
-nosing_exu_fast-grade,wire_length_um,514332
+nosing_exu_fast-grade,wire_length_um,515209
 nosing_exu_metal,bench_branch_redirect_cycles,4
 nosing_exu_metal,bench_cycles,6592
 nosing_exu_metal,bench_fp_adds_per_cycle,1
