@@ -648,15 +648,38 @@ the released figures less the 65 ps of the shorter period.
        took 138 minutes
    * - The bench's landing sweep at 1.111 ns (found in fast-bench, not in
        the review)
-     - The hazards run places each CORE_CTRL write by the bench's own AHB
-       timing against core_clk. At 1.111 ns no write that clears EARLY_DIS
-       lands in the commit cycle, so the bench's check of its own sweep
-       fails, on the metal-only RTL as on the grade's, and sign-off's
-       gate-level simulation, coverage and mutants stop on that run.
+     - The hazards run posts each CORE_CTRL write a fixed number of core
+       cycles before the fire cycle and moves its three sweeps by whole
+       cycles. At 1.111 ns no write that clears EARLY_DIS lands in group
+       0's commit cycle, so the bench's check of its own sweep fails, on
+       the metal-only RTL as on the grade's, and gate-level simulation,
+       coverage and mutants stop on that run.
      - serious
-     - None possible in the grade: the bench is locked and the grade keeps
-       the metal-only revision's cycle behaviour. The items are listed in
-       signoff/pending, and the bench, coverage and mutants run on the
-       grade's RTL with the bench at 1.176 ns (variant bench850).
-     - fast-signoff-1, fast-bench850-1 and the lockstep's hazards run
-     - open: the grade is not signed off at release bars
+     - The grade's patch schedules the sweep from the two clocks' periods:
+       each sweep ends the data phase in a chosen cycle after the post, and
+       the fire cycle and post time follow (specification, section 15.7).
+       The released revisions keep the locked testbench.
+     - fast-landing-1 (``make fast-landing``), ``make fast-landing-fault``
+       and fast-signoff-3
+     - the fire and commit cycles are each met 3 times both ways in both
+       groups at 1.000, 1.060, 1.111, 1.176 and 1.250 ns; a copy that drops
+       the base pick as EARLY_DIS clears is unseen under the old schedule
+       and refused under the new
+   * - Synchronizer stages far apart (found after release 1.3, not in the
+       review)
+     - The placer pulls each second stage toward its loads. In fast-1 the
+       stages of thread enable 5 and of the core reset stood 129 and 101 um
+       apart, and in the released revisions 133 and 114 um, whose wires
+       take about 230 ps of the time to resolve.
+     - minor
+     - The grade joins each pair, legalizes and fixes it after the first
+       placement and before the scan chains are stitched, and the flow
+       stops on a pair more than 4 um apart. Joined after the
+       timing-driven placement (fast-2), the first stages' scan wires took
+       repair buffers onto the path. The released revisions stay as they
+       are.
+     - sync-1 and sync-2 (``make sync-report``) on fast-2, fast-3 and the released
+       layouts
+     - fast-3: every pair within 0.54 um and at least 896.7 ps to resolve
+       at SS; fast-2: within 0.92 um but 553.1 ps; released revisions at
+       least 712.5 ps (Nosing-EXU Integration Notes, section 12)

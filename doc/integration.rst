@@ -300,10 +300,10 @@ hclk, the AHB-Lite budgets and scan shift are unchanged. The grade's tree
 is built afresh, so the top balances its clocks against the grade's own
 arrivals, which its models and constraints hold, and not against Table 3.
 
-The grade draws 141.6 mW at TT in its sign-off run fast-signoff-1, about
+The grade draws 141.6 mW at TT in its sign-off run fast-signoff-3, about
 202 mA per rail at 0.7 V, against 135.7 mW and 194 mA of the base. Its
-static drop is 2.87% (20.1 mV), which leaves the top level's grid about
-0.13% to the block's pins where the 850 MHz revisions leave 0.24%. Both
+static drop is 2.86% (20.0 mV), which leaves the top level's grid about
+0.14% to the block's pins where the 850 MHz revisions leave 0.24%. Both
 figures rest on the macros' typical-only view and the 2 mW per macro of the
 limits, so they are estimates (Nosing-EXU Specification, section 15.6). The
 grade keeps the released power grid.
@@ -311,9 +311,78 @@ grade keeps the released power grid.
 The grade has the same 12 scan chains on the same ports, chains 0 to 10
 on core_clk and chain 11 on hclk. They are stitched by location in the
 grade's own placement, so their lengths are its own: 915 or 916 flops on
-core_clk and 350 on hclk.
+core_clk and 350 on hclk (fast-3). The stages of each synchronizer stand
+side by side in the grade (section 12).
 
-12 Estimates
+12 Synchronizers
+================
+
+Every signal that crosses between core_clk and hclk, and core_rst_n,
+passes a two-flop synchronizer of SDFHx1 cells in the receiving domain. A
+first stage that goes metastable has until the second stage's setup to
+resolve. That time is the receiving clock's period less the first stage's
+clock-to-output, the path to the second stage, the second stage's setup
+and the setup uncertainty, plus the difference of the two stages' clock
+arrivals. Table 6 gives it for each synchronizer of the four routed
+layouts at SS, with the routed parasitics, the 5% OCV and the 35 ps setup
+uncertainty in, together with the distance between the two stages' cell
+centres (Manhattan). The figures are the setup slack from the first
+stage's clock pin to the second stage's D pin, taken by
+flow/sync_report.tcl (``make sync-report``) in run sync-2 on route-11
+(base), eco-12, metal-4 and fast-3. The base, ECO and metal-only revisions
+share one placement of these cells, so one distance column serves all
+three.
+
+======================  =========  =========  ========  ========  ==========  =========  ========
+Synchronizer            Clock      850 MHz    Base      ECO       Metal-only  Grade      Grade
+                                   um         ps        ps        ps          um         ps
+======================  =========  =========  ========  ========  ==========  =========  ========
+core reset              core_clk   114.0      736.1     731.9     731.6       0.27       896.7
+thread enable 0         core_clk   16.1       951.2     951.0     950.6       0.27       919.1
+thread enable 1         core_clk   7.9        979.3     979.2     979.0       0.27       911.6
+thread enable 2         core_clk   13.4       960.5     960.7     960.5       0.27       900.9
+thread enable 3         core_clk   8.9        956.4     956.4     956.1       0.27       900.6
+thread enable 4         core_clk   39.5       897.3     897.1     893.9       0.27       915.5
+thread enable 5         core_clk   132.7      723.2     719.5     712.5       0.27       920.2
+thread enable 6         core_clk   52.9       877.0     871.5     871.4       0.27       920.7
+thread enable 7         core_clk   31.2       917.4     917.5     917.7       0.27       920.0
+error acknowledge 0     core_clk   6.2        971.4     971.4     971.4       0.27       897.0
+error acknowledge 1     core_clk   3.8        980.1     980.1     980.1       0.32       913.9
+error acknowledge 2     core_clk   0.6        980.0     980.0     980.0       0.43       912.7
+error acknowledge 3     core_clk   2.4        979.9     979.9     979.9       0.27       906.9
+error acknowledge 4     core_clk   3.0        968.1     968.0     967.9       0.27       913.2
+error acknowledge 5     core_clk   3.7        975.7     975.7     975.6       0.32       898.3
+error acknowledge 6     core_clk   1.8        972.6     972.6     972.5       0.27       913.0
+snapshot request        core_clk   0.7        986.2     986.2     986.2       0.27       918.2
+EARLY_DIS               core_clk   30.7       --        --        906.3       0.27       903.1
+error request 0         hclk       2.6        2305.1    2305.1    2305.1      0.49       2307.1
+error request 1         hclk       0.6        2298.7    2298.7    2298.5      0.27       2311.1
+error request 2         hclk       1.7        2295.0    2295.0    2295.0      0.27       2311.5
+error request 3         hclk       2.6        2309.9    2309.9    2309.9      0.27       2304.1
+error request 4         hclk       1.2        2298.5    2298.4    2298.4      0.27       2310.4
+error request 5         hclk       1.7        2310.7    2310.7    2310.7      0.38       2301.5
+error request 6         hclk       1.5        2308.6    2308.6    2308.6      0.54       2310.0
+snapshot acknowledge    hclk       14.2       2269.0    2269.0    2268.7      0.27       2291.6
+core reset state        hclk       1.4        2309.2    2309.2    2309.2      0.54       2309.3
+======================  =========  =========  ========  ========  ==========  =========  ========
+
+The 850 MHz revisions leave the placer free, which pulls each second stage
+toward its loads. The core reset and thread enable 5 stages stand 114 and
+133 um apart, and their wires take about 210 to 240 ps of the period, so
+the least time to resolve is 712.5 ps (thread enable 5, metal-only
+revision). The released revisions stay as they are. The grade places each
+pair side by side and fixes it before the scan chains are stitched
+(Nosing-EXU Specification, section 15.8), so that no stage is more than
+0.54 um from its partner and the least time to resolve is 896.7 ps at the
+shorter period.
+
+No mean time between failures is given. The kit's Liberty views of its
+flops hold setup, hold, recovery, removal, pulse width and clock-to-output
+tables, but no metastability settling time constant, and none of the cited
+references gives one for this kit. The resolution time above is therefore
+the figure to set against the top level's own requirement.
+
+13 Estimates
 ============
 
 Paths through the register-file macros rest on their typical-only timing

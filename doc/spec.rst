@@ -1492,8 +1492,17 @@ differs from the plan:
 * Hold at FF keeps +5.6 ps in the base and +5.5 ps in the other revisions.
 * No mutant of sign-off's draws falls in the metal-only revision's new
   logic (section 14.6), which faulted copies of its RTL test instead.
-* The synchronizer of EARLY_DIS took two spare flops about 25 um apart,
-  where a synchronizer's stages usually sit side by side.
+* The synchronizer of EARLY_DIS took two spare flops 22.8 um apart (30.7 um
+  Manhattan), where a synchronizer's stages usually sit side by side. It
+  keeps 906.3 ps to resolve at SS, and the released revisions' least is
+  712.5 ps, on thread enable 5, whose stages the placer set 133 um apart
+  (Nosing-EXU Integration Notes, section 12).
+* The testbench's sweep of CORE_CTRL landings around an early pick
+  (section 14.4) shifts each sweep by whole core cycles, so the phases of
+  hclk that it meets depend on the 1.176 ns period. At 1.111 ns it never
+  lands a clearing write in the commit cycle. The released revisions keep
+  that testbench, which is locked, and the grade's patch schedules the
+  sweep from the two periods instead (section 15.7).
 * The ECO script leaves unused spares out of the base netlist; a spare that
   a fix has wired in stays, but a fix on top of the metal-only revision has
   not been tried.
@@ -1834,9 +1843,10 @@ Macros, grid, spares             as released                               macro
                                                                            which follows the macro rows, moves with them.
                                                                            The grid may be strengthened within the same
                                                                            supply pins
-Testbench and figures            as released                               the locked testbench unchanged, every limit of
-                                                                           Table 7, and load to address 2 with EARLY_DIS
-                                                                           clear and 3 with it set
+Testbench and figures            as released                               the locked testbench with the landing sweep
+                                                                           scheduled from the clock periods (section 15.7),
+                                                                           every limit of Table 7, and load to address 2
+                                                                           with EARLY_DIS clear and 3 with it set
 ===============================  ========================================  ================================================
 
 The front end and the LSU are binned with the cluster, so the port budgets
@@ -1849,7 +1859,8 @@ on core_clk keep their fractions of the period. 444, 558 and 501 ps are
 The grade's patch, eco/nosing_exu_fast.patch, is applied to a copy of the
 metal-only revision's patched sources. It first removes every keep and
 dont_touch attribute that the two released patches add, and changes no
-logic. Those attributes held the ECO's structure so that a patch could be
+logic. In the testbench it changes only the schedule of the hazards run's
+sweep of CORE_CTRL landings (section 15.7). Those attributes held the ECO's structure so that a patch could be
 computed against a frozen netlist. Kept in a fresh synthesis, they would
 hold the ECO's structure again, with the commit term after each whole base
 select, which cost the pick paths about 100 ps (section 13.4). No patch is
@@ -2120,40 +2131,134 @@ Release 1.2).
 15.6 Result
 -----------
 
-One attempt closed the grade (run record The 900 MHz speed grade). With the
-released place stage its placement missed by 52.5 ps, from the load-return
-tag ports into the pick's load registers (fast-place-1). Setup repair at
-placement to a 30 ps margin, the first lever above, gave +51.2 ps placed
-(fast-place-2) and +28.0 ps routed in the layout's own timing (fast-1). No
-placement constraint, further SLVT cells, RTL change or ECO stage was
-needed, and the macro rows and the spare grid stay as released. Table 50
-gives the whole sign-off run fast-signoff-1 on fast-1.
+One attempt closed the grade's timing (run record The 900 MHz speed
+grade). With the released place stage its placement missed by 52.5 ps,
+from the load-return tag ports into the pick's load registers
+(fast-place-1). Setup repair at placement to a 30 ps margin, the first
+lever above, gave +51.2 ps placed (fast-place-2) and +28.0 ps routed in the
+layout's own timing (fast-1). No placement constraint for timing, further
+SLVT cells, RTL change or ECO stage was needed, and the macro rows and the
+spare grid stay as released.
+
+fast-1 passed every check of its layout, but the testbench's hazards run
+failed its own sweep check at 1.111 ns, which section 15.7 explains and
+mends. The synchronizers' stages were then placed side by side (section
+15.8), and the grade was laid out again as fast-3. Table 50 gives the
+whole sign-off run fast-signoff-3 on fast-3, which passed every check with
+the testbench at 1.111 ns.
 
 =====================================  ==================================
-Figure                                 fast-signoff-1
+Figure                                 fast-signoff-3
 =====================================  ==================================
-Setup at SS, func and shift            +35.9 ps, +653.5 ps
-Hold at FF and at SS                   +4.6 ps, +14.5 ps
+Setup at SS, func and shift            +42.0 ps, +807.8 ps
+Hold at FF and at SS                   +6.1 ps, +20.5 ps
 Power, workload at TT                  141.6 mW
-Static IR drop                         2.87% (20.1 mV)
-Cells, synthesized and placed          47,187 and 57,610
-Utilization, placed and routed         54.58% and 56.35%
-SLVT share of the routed cells         3.86%
+Static IR drop                         2.86% (20.0 mV)
+Cells, synthesized and routed          47,187 and 57,185
+Utilization, placed and routed         54.57% and 56.20%
+Coverage of lines and branches         99.01% and 98.23%
+Mutants caught                         29 of 30 and 20 of 20
 Load to address, EARLY_DIS clear, set  2 and 3 cycles
+Least time to resolve, synchronizers   896.7 ps (sync-2)
 =====================================  ==================================
 
-Every check of the layout passes. The testbench fails one check of its own
-in the hazards run at 1.111 ns: its sweep of CORE_CTRL writes places each
-write by the bench's AHB timing, and at this period no write that clears
-EARLY_DIS lands in the commit cycle. The metal-only RTL fails it the same
-way at 1.111 ns, and the lockstep simulation finds the grade's outputs equal
-to the metal-only revision's in every cycle. Gate-level simulation,
-coverage and mutants need that run to pass. The four items are listed in
-signoff/pending, so the grade is not signed off at the release bars, and
-the bench, coverage and mutants run on the grade's RTL with the bench at
-1.176 ns (variant bench850 of the configuration). There every run passes,
-with 99.01% of lines and 98.23% of branches covered and 29 of 30 and 20 of
-20 mutants caught (fast-bench850-1). fast-signoff-2 on the same layout,
-with the four items listed, gives SIGNOFF OPEN, and the release run
-make-signoff-4 rebuilt the grade byte for byte from a clean checkout.
+The bench passed every run and the gate-level simulation every run on
+both netlists. The mutant that survives is the one in the MAU's accumulator
+index that section 13.1 argues for the base. Power and IR drop rest on the
+macros' typical-only view and are estimates.
+
+15.7 Landing sweep
+------------------
+
+The hazards run writes CORE_CTRL around an early pick of each group and
+must land the new value of EARLY_DIS in the fire cycle and in the commit
+cycle, set and cleared, at least once each (section 14.4). The released
+testbench posts each write a fixed number of core cycles before the fire
+cycle and moves each of its three sweeps one core cycle later. Where the
+write lands then depends on how the hclk edges fall against the core
+cycles, and at 1.111 ns, where nine core cycles take almost exactly four
+hclk cycles, the clearing writes of group 0 never reach the commit cycle,
+on the metal-only RTL as on the grade's.
+
+The grade's patch therefore changes the schedule of that sweep, in the
+grade's copy of the testbench only. Every case keeps its value and its
+post cycle, 3 to 9 cycles before the fire cycle. A write posted with no
+transfer ahead of it ends its data phase two hclk cycles after the master
+takes it up, so each sweep chooses the core cycle, counted from the post
+cycle, in which that edge must fall. From the measured periods of both
+clocks the bench computes the cycles that any phase of the two clocks can
+reach, with 0.1 ns kept clear of every core edge, and runs one sweep for
+each, three at least. For each case it then takes the first fire cycle for
+which an hclk edge falls in the chosen cycle, and posts the write within
+its post cycle in the hclk period that makes that edge the end of the data
+phase. The new value then acts from a known cycle, and across the seven
+leads of one sweep it reaches seven consecutive cycles around the fire
+cycle, the fire and the commit cycle among them. Every other check and run of the testbench is unchanged,
+and the sweep's final check keeps its words and its bar of one landing of
+each kind.
+
+Table 51 gives the hazards run alone on the grade's RTL at five core
+periods with hclk at 2.5 ns (``make fast-landing``, run fast-landing-1).
+Each count is the same in both groups.
+
+==========  ======  =================  ==============  ================
+Period      Sweeps  Data phase ends    Fire cycle      Commit cycle
+ns                  after the post     set, cleared    set, cleared
+==========  ======  =================  ==============  ================
+1.000       3       5 to 7 cycles      3, 3            3, 3
+1.060       3       5 to 6 cycles      3, 3            3, 3
+1.111       3       5 to 6 cycles      3, 3            3, 3
+1.176       3       5 to 6 cycles      3, 3            3, 3
+1.250       3       4 to 5 cycles      3, 3            3, 3
+==========  ======  =================  ==============  ================
+
+A copy of the grade's RTL whose group 0 drops the base pick's candidate in
+the cycle in which the synchronized EARLY_DIS falls shows what the new
+schedule adds (``make fast-landing-fault``). Only a clearing write that
+lands in the commit cycle of a case meets it, where the dependent store is
+picked by the base wake-up. Under the released schedule at 1.111 ns the
+hazards run fails the sweep's own check alone, as it does on the
+unfaulted RTL, and the fault goes unseen. Under the grade's schedule the
+run fails on a store requested with the wrong address.
+
+15.8 Synchronizers
+------------------
+
+The placer pulls a synchronizer's second stage toward its loads, and in the
+first routed grade (fast-1) the stages of thread enable 5 stood 129 um
+apart and those of the core reset 101 um apart. The grade's stage settings
+therefore hold each pair side by side (flow/sync_pairs.tcl). After the
+first global placement and the spare islands, each first stage is moved
+onto its second stage, the design is legalized, and both cells are fixed,
+so that the timing-driven placement, the tree and repair leave them in
+place. The pairs are joined before the scan chains are stitched. Joined
+after the timing-driven placement instead (fast-2), each first stage kept
+the scan successor of its old place, and the long scan wire on its output
+took repair buffers that also lay on the path to the second stage, which
+cut error acknowledge 1 to 553.1 ps. The flow stops if a pair ends more
+than 4 um apart.
+
+In fast-3 every pair stands within 0.54 um, and the least time to resolve
+is 896.7 ps on the core reset, against 712.5 ps in the metal-only
+revision at the longer period (Nosing-EXU Integration Notes, section 12).
+The first stage's wider distance to its source is a crossing path, which
+the constraints bound to 1,040 ps.
+
+15.9 Open items
+---------------
+
+The grade is signed off in fast-signoff-3. The following is weak or was
+not exercised:
+
+* The macro rows and the spare grid stand as released, so the grid's move
+  with the macros, which the floorplan allows, has not been exercised.
+* Hold at FF keeps +6.1 ps, and the flow's timing, with both corners in one
+  session, read +4.8 ps.
+* The testbench's sweep meets the fire and commit cycles by a schedule that
+  assumes a write with no transfer ahead of it and no wait state. A change
+  of the AHB-Lite master's timing in the testbench would need the schedule
+  to follow.
+* The first stages of the synchronizers moved to their second stages, so
+  the crossing wires into them grew. They stay within the 1,040 ps bound,
+  which sign-off times.
 

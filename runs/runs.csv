@@ -82,3 +82,9 @@ fast-signoff-1 whole sign-off of fast-1 at 1.111 ns,sign-off,57610,56.35,35.9,0.
 fast-bench850-1 bench coverage and mutants of the grade's RTL with the bench at 1.176 ns,sign-off (bench),,,,,,,,22844,speed_grade.rst
 fast-signoff-2 whole sign-off of fast-1 with the grade's items listed,sign-off,57610,56.35,35.9,0.0,4.6,0,0,22844,speed_grade.rst
 make-signoff-4 make signoff RELEASE=1 from a clean checkout of 71cd6af beside the lock,sign-off of the four configurations (release); the grade's figures,57610,56.35,35.9,0.0,4.6,0,0,22844,release_1_3.rst
+fast-landing-1 hazards run alone on the grade's RTL at 1.000 to 1.250 ns with the grade's landing sweep,sign-off (bench),,,,,,,,22844,speed_grade.rst
+fast-2 grade with synchronizer stages joined after the timing-driven placement,detailed route,57836,56.44,34.1,0.0,6.8,not read,0,22844,speed_grade.rst
+fast-3 grade with synchronizer stages joined before the chains are stitched,detailed route,57185,56.20,30.4,0.0,4.8,21 global-route cells over adjusted capacity,0,22844,speed_grade.rst
+sync-1 synchronizer report on fast-2 and the released layouts,report,,,,,,,,22844,speed_grade.rst
+sync-2 synchronizer report on fast-3 and the released layouts,report,,,,,,,,22844,speed_grade.rst
+fast-signoff-3 whole sign-off of fast-3 at 1.111 ns with the grade's landing sweep,sign-off,57185,56.20,42.0,0.0,6.1,0,0,22844,speed_grade.rst

@@ -6,8 +6,9 @@
 The 900 MHz speed grade
 ##################################
 
-Runs fast-place-1, fast-place-2, fast-1, fast-signoff-1, fast-signoff-2 and
-fast-bench850-1 of ``runs.csv``, and released-rebuild-1 for the released
+Runs fast-place-1, fast-place-2, fast-1, fast-signoff-1, fast-signoff-2,
+fast-bench850-1, fast-landing-1, fast-2, fast-3, sync-1, sync-2 and
+fast-signoff-3 of ``runs.csv``, and released-rebuild-1 for the released
 revisions. The
 grade is the metal-only revision's function laid out afresh at 1.111 ns
 (Nosing-EXU Specification, section 15).
@@ -185,14 +186,150 @@ make-signoff-4, from a clean checkout of 71cd6af, rebuilt the same 13 files
 byte for byte again, and the grade's netlist, DEF, GDS and abstract the same
 as fast-1 (run record Release 1.3).
 
-5 Not done or not checked
+5 Landing sweep at any period
+=============================
+
+The sweep check that failed in section 3 counts the writes whose new
+value of EARLY_DIS reaches the fire cycle and the commit cycle. The
+released testbench posts each write a fixed number of core cycles before
+the fire cycle and starts each of its three sweeps one core cycle later.
+At 1.111 ns nine core cycles last 9.999 ns against four hclk cycles of
+10 ns, so hclk edges fall at only four places in the core cycle, and the
+cycles that the sweep happens to start from left group 0's clearing
+writes out of the commit cycle.
+
+The grade's patch now carries hunks of tb/nosing_exu_tb.sv that replace
+that schedule (specification, section 15.7). Each sweep ends the write's
+data phase in a chosen cycle after its post cycle, the cycles are those
+that any phase of the two measured periods can reach, and the fire cycle
+and the post time follow. The hazards run alone on the grade's RTL,
+fast-landing-1 (``make fast-landing``), gave::
+
+    1.000 ns pass: group 0 fire 3 3 commit 3 3; group 1 fire 3 3 commit 3 3;
+    1.060 ns pass: group 0 fire 3 3 commit 3 3; group 1 fire 3 3 commit 3 3;
+    1.111 ns pass: group 0 fire 3 3 commit 3 3; group 1 fire 3 3 commit 3 3;
+    1.176 ns pass: group 0 fire 3 3 commit 3 3; group 1 fire 3 3 commit 3 3;
+    1.250 ns pass: group 0 fire 3 3 commit 3 3; group 1 fire 3 3 commit 3 3;
+
+with the counts in the order fire set, fire cleared, commit set, commit
+cleared, against 5, 5, 1 and 0 for group 0 with the released schedule at
+1.111 ns. No figure of the schedule was set from these runs: the guard of
+0.1 ns and the three sweeps at least were chosen before them.
+
+``make fast-landing-fault`` puts a fault into a copy of the grade's RTL:
+group 0's base pick loses its candidate in the cycle in which the
+synchronized EARLY_DIS falls, which only a clearing write landing in the
+commit cycle meets. Under the released schedule at 1.111 ns the hazards
+run fails only the sweep's own check, exactly as on the unfaulted RTL, so
+the fault is unseen::
+
+    BENCH FAIL cycle 12246: group 0: CORE_CTRL writes reached the fire cycle
+    5 and 5 times and the commit cycle 1 and 0 times (set, cleared), each
+    needs one
+
+Under the grade's schedule it fails on the dropped pick::
+
+    BENCH FAIL cycle 11042: port 0: unexpected request kind 1 tag 02 addr be57ef1ed7d34a1f ...
+    BENCH FAIL cycle 11050: group 0 EARLY_DIS cleared, written from 6 cycles
+    before the fire cycle: store requested in cycle 11041 with address ...
+
+A first copy of the fault in both groups was seen by the released schedule
+too, in group 1, whose sweep did meet the commit cycle, so the fault was
+narrowed to group 0. The released schedule cannot pass the hazards run at
+1.111 ns on any RTL, so the fault passes every check there but the sweep's
+own.
+
+The lockstep simulation against the metal-only RTL runs the grade's
+testbench, and no longer lets any bench check fail. All six runs pass with
+0 mismatches (hazards 14,142 core cycles) and both faulted copies are still
+refused.
+
+6 Synchronizers
+===============
+
+``make sync-report`` (flow/sync_report.tcl) gives the distance between
+each synchronizer's stages and the setup slack from the first to the
+second stage at SS with routed parasitics, OCV and uncertainty. sync-1
+read fast-2 and the released layouts, and sync-2 fast-3 and the released
+layouts. In fast-1 the placer had left the stages of thread enable 5
+129 um apart and those of the core reset 101 um apart.
+
+fast-2 joined each first stage to its second after the timing-driven
+placement and fixed the pair. Every pair then stood within 0.92 um, but
+the least time to resolve fell to 553.1 ps, on error acknowledge 1::
+
+    error acknowledge 1  core_clk 0.38 0.54 1111  91.6 379.1 51.9 -49.4 49.1  553.1
+
+Its first stage had kept the scan successor of its old place, and the long
+scan wire on its output took two repair inverters that also lay on the
+path to the second stage. Thread enable 5 lost 288 ps to a slew buffer the
+same way. fast-3 joins the pairs right after the first placement and the
+spare islands, before the chains are stitched, so each first stage scans
+into a near flop. Table 6 gives the result.
+
+=========================  ===========  ===========  ===========
+Figure                     fast-2       fast-3       metal-4
+=========================  ===========  ===========  ===========
+Stages furthest apart      0.92 um      0.54 um      132.7 um
+Least time to resolve      553.1 ps     896.7 ps     712.5 ps
+Setup, flow's timing       +34.1 ps     +30.4 ps     not read
+Hold at FF, flow's timing  +6.8 ps      +4.8 ps      not read
+Cells, routed              57,836       57,185       59,289
+Utilization, routed        56.44%       56.20%       56.70%
+=========================  ===========  ===========  ===========
+
+The released revisions are recorded as they stand (Nosing-EXU Integration
+Notes, section 12).
+
+7 Sign-off of fast-3
+====================
+
+fast-signoff-3 ran the whole configuration on fast-3 with the grade's
+testbench at 1.111 ns, and with no pending row of the grade::
+
+    PASS  bench        16 of 16 items passed, 496 s
+    PASS  slack        36 of 36 items passed, 583 s
+    PASS  coverage     3 of 3 items passed, 699 s
+    PASS  gatesim      24 of 24 items passed, 1406 s
+    PASS  drc          3 of 3 items passed, 1470 s
+    PASS  ir           2 of 2 items passed, 1518 s
+    PASS  mutants      2 of 2 items passed, 1540 s
+    SIGNOFF PASS nosing_exu_fast-grade: 28 passed; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Table 7 sets it against fast-signoff-1 on fast-1 (``excerpts/fast_signoff_3.txt``).
+
+=============================  ==============  ==============
+Figure                         fast-signoff-1  fast-signoff-3
+=============================  ==============  ==============
+Setup at SS, func              +35.9 ps        +42.0 ps
+Setup at SS, shift             +653.5 ps       +807.8 ps
+Hold at FF and SS              +4.6, +14.5 ps  +6.1, +20.5 ps
+IR drop                        2.87%           2.86% (20.0 mV)
+Power (workload)               141.6 mW        141.6 mW
+Routed cells                   57,610          57,185
+Bench, gate-level simulation   open            pass
+Coverage, lines and branches   not measured    99.01%, 98.23%
+Mutants                        not drawn       29 of 30, 20 of 20
+=============================  ==============  ==============
+
+The worst setup path at SS is now from the MAU's accumulator kind to a
+scratchpad's write data, and the worst hold path at FF a scan shift path
+in the fetch buffer, both away from the synchronizers. The shift mode's
+worst setup path is, as in fast-1, a thread enable register into its
+synchronizer's first stage, and it gained 154 ps as the first stages
+moved. Its own checks, the drop-in check and the final netlist's proof
+passed on fast-3 (``make fast-checks fast-equivalence``), with the placed
+utilization at 54.57% against the band top of 55.41%.
+
+8 Not done or not checked
 =========================
 
-- The grade is not signed off: the four open items of section 3 stand,
-  and the release bars fail on them.
 - The drop-in check (``make check-dropin``) compares the abstracts. The
   macro positions and the spare grid were not moved, so the grid's move
   with the macros was not exercised.
-- Power and IR drop were read from fast-signoff-1 only; the TT and FF
+- Power and IR drop were read from the sign-off runs only; the TT and FF
   views carry no power figure.
-- Hold at FF is +4.6 ps, 0.9 ps below the metal-only revision's.
+- Hold at FF is +6.1 ps in fast-signoff-3.
+- fast-2 was not signed off; its synchronizer figures come from sync-1
+  alone.

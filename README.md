@@ -24,19 +24,19 @@ The table gives each target of the specification against the measured
 figures of the three revisions and the 900 MHz grade. Base figures come from
 the whole sign-off run signoff-9 on the layout of route-11, ECO figures from
 eco-signoff-7 on eco-12, metal-only figures from metal-signoff-1 on metal-4,
-and the grade's from fast-signoff-2 on fast-1, unless another run is named.
+and the grade's from fast-signoff-3 on fast-3 at 1.111 ns, unless another run is named.
 Run names are those of `runs/runs.csv`.
 
 | Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade |
 |---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +35.9 ps (func), +653.5 ps (shift) |
-| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +4.6 ps at FF, +14.5 ps at SS |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +42.0 ps (func), +807.8 ps (shift) |
+| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +6.1 ps at FF, +20.5 ps at SS |
 | Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes | sdc check passes (444, 558, 501 ps) |
 | Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen | the base's; drop-in check passes |
 | Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen | the base's pins copied; drop-in check passes |
-| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged | the same (fast-1) |
-| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) | 3.9% of 57,610 cells (fast-1) |
-| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.87% (20.1 mV), estimate |
+| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged | the same (fast-3) |
+| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) | 8.5% of 57,185 routed cells (fast-3) |
+| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.86% (20.0 mV), estimate |
 | Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 | 2.00 | 2.00 |
 | FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 | 1.00 | 1.00 |
 | FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
@@ -44,9 +44,9 @@ Run names are those of `runs/runs.csv`.
 | Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 | 2, and 3 with EARLY_DIS set | 2, and 3 with EARLY_DIS set |
 | ECO: cells moved | at most 1% of the base's placed cells (575) | | 22 (eco-12) | | |
 | Metal-only: cells added, moved, resized, removed | 0 | | | 0, 0, 0, 0; 45 spares used, 97 nets routed again | |
-| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed | 47,187 synthesized, 57,610 placed |
-| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% with the bench at 1.176 ns (fast-bench850-1); not measured at 1.111 ns |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 with the bench at 1.176 ns (fast-bench850-1); not drawn at 1.111 ns |
+| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed | 47,187 synthesized, 57,185 routed |
+| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
 Figures of power and IR drop rest on the macro's typical-only timing and
 power view and the 2 mW per macro of the limits, so they are estimates.
@@ -68,25 +68,31 @@ faster Vt after routing. The metal-only revision adds CORE_CTRL.EARLY_DIS at
 mapped onto 37 spare gates and 4 spare flops, with 4 spare buffers on long
 nets, and changed the wiring of M1 to M7 alone.
 
-The 900 MHz grade (specification, section 15; `runs/speed_grade.rst`) meets
-every check of its layout at 1.111 ns in fast-signoff-2: setup +35.9 ps at
-SS, hold +4.6 ps at FF, IR drop 2.87%, DRC and LVS clean, the drop-in check
-against the base's abstract, and its own checks. **It is not signed off.**
-At 1.111 ns the locked testbench's hazards run fails one check of its own
-sweep of CORE_CTRL landings, on the metal-only RTL as well, so its bench,
-gate-level simulation, coverage and mutants items stay open in
-`signoff/pending` and the verdict is SIGNOFF OPEN. With the bench at 1.176 ns
-the grade's RTL passes every run, with 99.01% and 98.23% coverage and 29 of
-30 and 20 of 20 mutants caught (fast-bench850-1).
+The 900 MHz grade (specification, section 15; `runs/speed_grade.rst`) is
+signed off at 1.111 ns by the whole sign-off run fast-signoff-3 on fast-3:
+SIGNOFF PASS in both modes at every corner, setup +42.0 ps at SS, hold
++6.1 ps at FF, IR drop 2.86%, DRC and LVS clean, with the bench and the
+gate-level simulation of every run at its own period, 99.01% and 98.23%
+coverage and 29 of 30 and 20 of 20 mutants caught. Its drop-in check
+against the base's abstract and its own checks pass. The grade's patch
+schedules the testbench's sweep of CORE_CTRL landings from the two clock
+periods, which meets the fire and commit cycles at every core period
+from 1.0 to 1.25 ns (fast-landing-1), where the locked schedule missed
+at 1.111 ns. The grade holds each synchronizer's two stages side by side,
+with at least 896.7 ps to resolve at SS (integration notes, section 12).
 
-Open or weak: the grade's four bench items above; the ECO's patch is larger
-than the 150 cells planned and takes about 100 ps from the base's pick paths,
-so the ECO and metal-only revisions keep +18.1 ps of setup slack; hold at FF
-keeps +5.5 ps (+4.6 ps in the grade); no mutant of sign-off's draws falls in
-the metal-only revision's new logic, which faulted copies of its RTL test
-instead; the synchronizer's two spare flops sit in two islands about 25 um
-apart; and an early op may fire in the commit cycle of another, which the
-reviewed structure did not allow (specification, section 13.4).
+Open or weak: the ECO's patch is larger than the 150 cells planned and
+takes about 100 ps from the base's pick paths, so the ECO and metal-only
+revisions keep +18.1 ps of setup slack; hold at FF keeps +5.5 ps (+6.1 ps
+in the grade); no mutant of sign-off's draws falls in the metal-only
+revision's new logic, which faulted copies of its RTL test instead; the
+released revisions' synchronizer stages stand up to 133 um apart, with
+712.5 ps to resolve at the least, and EARLY_DIS's two spare flops 23 um
+apart; the released revisions keep the locked testbench, whose landing
+sweep depends on the 1.176 ns period; the grade's spare grid has not been
+moved with its macros; and an early op may fire in the commit cycle of
+another, which the reviewed structure did not allow (specification,
+sections 13.4 and 15.9).
 
 ## Release 1.3
 
