@@ -2193,9 +2193,9 @@ which an hclk edge falls in the chosen cycle, and posts the write within
 its post cycle in the hclk period that makes that edge the end of the data
 phase. The new value then acts from a known cycle, and across the seven
 leads of one sweep it reaches seven consecutive cycles around the fire
-cycle, the fire and the commit cycle among them. Every other check and run of the testbench is unchanged,
-and the sweep's final check keeps its words and its bar of one landing of
-each kind.
+cycle, the fire and the commit cycle among them. Every other check and run
+of the testbench is unchanged, and the sweep's final check keeps its words
+and its bar of one landing of each kind.
 
 Table 51 gives the hazards run alone on the grade's RTL at five core
 periods with hclk at 2.5 ns (``make fast-landing``, run fast-landing-1).
