@@ -165,6 +165,8 @@ with its version and the step it runs; all their command lines are in
 | `make fast-views` | the grade's hand-off views in `build/views/fast` |
 | `make fast-rtl-equivalence`, `make fast-lockstep` | the grade's RTL proved equal to the metal-only RTL through its synthesis, and both RTL copies run side by side with every output compared in every cycle |
 | `make fast-checks`, `make fast-paths` | the grade's own checks, the drop-in check against the base's abstract among them, and its worst path of each group placed and routed |
+| `make fast-landing`, `make fast-landing-fault` | the hazards run alone on the grade's RTL at five core periods from 1.0 to 1.25 ns with the four landing counts of each, and a faulted copy that only a commit-cycle landing exposes, refused by the grade's sweep |
+| `make sync-report` | each synchronizer's stage distance and time to resolve at SS in the four routed layouts |
 | `make signoff` | all three revisions and the grade from their sources, the sign-off command on all four configurations (two runs at a time at most, the grade's last), the project's own checks and the views; `RELEASE=1` applies the release bars |
 | `make eco-paths`, `make metal-paths` | the worst setup paths at SS from the load-return ports and through the pick, on the base and the ECO revision, or on the ECO and metal-only revisions |
 | `make sim` | every bench run in the four-state simulator |
