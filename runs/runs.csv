@@ -88,3 +88,4 @@ fast-3 grade with synchronizer stages joined before the chains are stitched,deta
 sync-1 synchronizer report on fast-2 and the released layouts,report,,,,,,,,22844,speed_grade.rst
 sync-2 synchronizer report on fast-3 and the released layouts,report,,,,,,,,22844,speed_grade.rst
 fast-signoff-3 whole sign-off of fast-3 at 1.111 ns with the grade's landing sweep,sign-off,57185,56.20,42.0,0.0,6.1,0,0,22844,speed_grade.rst
+make-signoff-5 make signoff RELEASE=1 from a clean checkout of 9b9545c beside the lock,sign-off of the four configurations (release); the grade's figures,57185,56.20,42.0,0.0,6.1,0,0,22844,release_1_4.rst

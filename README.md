@@ -56,7 +56,7 @@ power view and the 2 mW per macro of the limits, so they are estimates.
 The three 850 MHz revisions are signed off by whole sign-off runs: the base
 in signoff-9, the ECO revision in eco-signoff-7 and the metal-only revision
 in metal-signoff-1, each SIGNOFF PASS in both modes at every corner, and
-again with the release bars in make-signoff-4 (release 1.3). The project's
+again with the release bars in make-signoff-5 (release 1.4). The project's
 own checks passed on all three layouts (`runs/spare_cells.rst`,
 `runs/metal_revision.rst`).
 
@@ -93,6 +93,27 @@ sweep depends on the 1.176 ns period; the grade's spare grid has not been
 moved with its macros; and an early op may fire in the commit cycle of
 another, which the reviewed structure did not allow (specification,
 sections 13.4 and 15.9).
+
+## Release 1.4
+
+Release 1.4 is the commit that adds this section. It holds the three 850 MHz
+revisions as released and the 900 MHz grade, now signed off at 1.111 ns
+(`runs/release_1_4.rst`).
+
+- One `make signoff RELEASE=1` (make-signoff-5, 132 minutes) ran on a clean
+  checkout of commit 9b9545c beside the lock, so every lock check compared
+  and passed. It rebuilt the base, the ECO and the metal-only revisions byte
+  for byte the same as released, and the grade the same as fast-3.
+- With the release bars all four configurations gave SIGNOFF PASS: the base
+  (29 passed), the ECO revision (30), the metal-only revision (30) and the
+  grade (29). Every proof, own check, drop-in check, lockstep simulation,
+  landing sweep and view check passed.
+- The grade's patch schedules the testbench's landing sweep from the clock
+  periods (fast-landing-1), and its synchronizer stages stand side by side
+  (fast-3, sync-2). The integration notes give each synchronizer's time to
+  resolve in all four layouts.
+- The landing test passed in 19 minutes on a clean clone.
+- Open after 1.4: the items under Status above.
 
 ## Release 1.3
 
