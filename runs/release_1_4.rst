@@ -73,8 +73,9 @@ sweep gave the counts of fast-landing-1 again::
 3 Landing test
 ==============
 
-``make test`` through ``.ci/run`` gave 20 passed and 0 failed in 1,144 s
-(19 minutes) on a clean clone of commit b5a196a with an empty HOME,
-beside the sign-off run fast-signoff-3. The grade's lock, design and bench
-step now passes at 1.111 ns with no pending row. The commits after b5a196a
-change documents, records and the tools' README only.
+``make test`` through ``.ci/run`` gave 20 passed and 0 failed in 1,118 s
+(19 minutes) on a clean clone of commit b01b583, which records this
+release, with an empty HOME, and in 1,144 s on commit b5a196a beside the
+sign-off run fast-signoff-3. The grade's lock, design and bench step now
+passes at 1.111 ns with no pending row. The commits after 9b9545c change
+documents, records and the tools' README only.
