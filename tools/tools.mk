@@ -160,11 +160,13 @@ sim: $(SIM_FILES)
 FOUR_STATE       = poppy sim --seed 1 --threads $(THREADS) --timescale 1ns/1ps
 SCAN_NETLIST    ?= $(PLACED_NETLIST)
 SCAN_CHAIN_FILE ?= $(dir $(SCAN_NETLIST))scan_chains.txt
+# a revision checked beside another one gives its own folder
+SCAN_SIM_DIR    ?= build/scan_sim
 
 .PHONY: scan-sim reset-sim
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) SIMULATOR="$(FOUR_STATE) --top scan_shift_tb -nospecify" \
-	  python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) build/scan_sim
+	  python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) $(SCAN_SIM_DIR)
 
 # lockstep_sim.py takes the simulator's command line up to its file list
 LOCKSTEP_SIM = poppy sim --seed 1 --threads $(THREADS) --top $(BENCH_TOP)
