@@ -38,6 +38,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
+include flow/lp.mk
 include flow/views.mk
 include flow/sync.mk
 
@@ -79,10 +80,11 @@ signoff-eco: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) eco-views || status=1; \
 	exit $$status
 
-# The metal-only revision and the grade are built while the ECO revision is
-# signed off; both start once the ECO layout stands.
+# The metal-only revision, the grade and the low-power revision are built
+# while the ECO revision is signed off; all three start once the ECO layout
+# stands.
 layouts-late:
-	$(MAKE) metal fast
+	$(MAKE) metal fast lp
 
 signoff-eco-and-layouts: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) eco-layout; status=$$?; \

@@ -17,7 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # The tree builder would put the macro clock pins on a macro tree of their
 # own, balanced apart from the registers. They are taken off the clock net
-# here and hung on the register tree below, each pin at its own offset.
+# here and hung on the register tree below, each pin at its own offset. A
+# pin behind a clock gate is reached through the gate, whose clock input is
+# taken off the clock net instead.
 
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -30,8 +32,14 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       error "cts: [$inst getName]/$pin is not connected"
     }
-    lappend macro_clock_pins [list $inst $pin $net]
-    $iterm disconnect
+    set sink   $iterm
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm CLK]
+      set net  [$sink getNet]
+    }
+    lappend macro_clock_pins [list $inst $pin $net $sink]
+    $sink disconnect
   }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
@@ -60,7 +68,8 @@ estimate_parasitics -placement
 # Macro clock pins on the register tree
 # ============================================================================
 # Each pin gets a buffer of its own, placed at a tap of the tree (the driver
-# or a load pin of a tree net) and wired from there to the pin. Targets are set at the
+# or a load pin of a tree net) and wired from there to the pin, or to the
+# clock input of the pin's gate. Targets are set at the
 # slow corner: rclk level with the registers that launch the read address
 # and enable, wclk 40 ps ahead of the registers that launch the write data,
 # address and enable, so that the write inputs meet the 50 ps macro hold
@@ -193,7 +202,7 @@ set buffer_master [$db findMaster $macro_buffer_cell]
 set hookups {}
 set current [dict create]
 foreach entry $macro_clock_pins {
-  lassign $entry inst pin root
+  lassign $entry inst pin root sink
   set macro_name [$inst getName]
   set wrapper    [regsub {\.u_macro$} $macro_name {}]
   if {$pin eq "rclk"} {
@@ -201,13 +210,19 @@ foreach entry $macro_clock_pins {
   } else {
     set target [expr {[launch_mean [get_pins "$macro_name/wdata_in* $macro_name/waddr_in* $macro_name/wen_in"]] - $wclk_lead}]
   }
-  lassign [iterm_centre [$inst findITerm $pin]] pin_x pin_y
+  lassign [iterm_centre $sink] pin_x pin_y
 
+  # the gate's own output net already carries the pin's name
+  set net_name $wrapper.$pin
+  if {$sink ne [$inst findITerm $pin]} {
+    set net_name $wrapper.${pin}_gate
+    [[$inst findITerm $pin] getNet] setSigType CLOCK
+  }
   set buffer [odb::dbInst_create $block $buffer_master $wrapper.${pin}_buffer]
-  set net    [odb::dbNet_create $block $wrapper.$pin]
+  set net    [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  [$inst findITerm $pin] connect $net
+  $sink connect $net
   set tap [pick_tap $root $pin_x $pin_y $target {}]
   hang_on_tap $buffer $tap
   dict set current $buffer $tap
@@ -317,11 +332,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# later repairs keep these buffers and their nets as they are
+# later repairs keep these buffers, the gates and their nets as they are
 foreach hookup $hookups {
   lassign $hookup inst pin root buffer
   set_dont_touch [get_cells [$buffer getName]]
   set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  set pin_net [[$inst findITerm $pin] getNet]
+  if {$pin_net ne [[$buffer findITerm Y] getNet]} {
+    set_dont_touch [get_cells [[[$pin_net getFirstOutput] getInst] getName]]
+    set_dont_touch [get_nets [$pin_net getName]]
+  }
 }
 
 file mkdir $::env(FLOW_BUILD)/reports
@@ -329,8 +349,13 @@ set hookup_file [open $::env(FLOW_BUILD)/reports/4_cts_macro_clocks.txt w]
 puts $hookup_file "# macro clock pin, slow-corner target and arrival (ps), feeding tree net"
 foreach hookup $hookups {
   lassign $hookup inst pin root buffer target
-  puts $hookup_file [format "%-32s %s target %7.1f arrival %7.1f from %s" [$inst getName] $pin $target \
+  set line [format "%-32s %s target %7.1f arrival %7.1f from %s" [$inst getName] $pin $target \
     [clock_arrival [get_pins [$inst getName]/$pin] slow] [[[$buffer findITerm A] getNet] getName]]
+  set pin_net [[$inst findITerm $pin] getNet]
+  if {$pin_net ne [[$buffer findITerm Y] getNet]} {
+    append line " through [[[$pin_net getFirstOutput] getInst] getName]"
+  }
+  puts $hookup_file $line
 }
 close $hookup_file
 

@@ -35,7 +35,7 @@ FLOW_FLOORPLAN_INPUTS   := $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl $(FLOW_SET
                            $(if $(FLOW_PIN_DEF),flow/pins_copy.tcl $(FLOW_PIN_DEF))
 FLOW_SCAN_INPUTS        := flow/setup.tcl flow/scan_swap.tcl
 FLOW_PLACE_INPUTS       := $(FLOW_SDC) flow/setup.tcl $(FLOW_SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/sync_pairs.tcl \
-                           flow/reports.tcl
+                           flow/macro_gates.tcl flow/reports.tcl
 FLOW_IMAGE_INPUTS       := flow/image.tcl
 FLOW_LATE_INPUTS        := $(FLOW_SDC) $(dir $(FLOW_SDC))common.sdc flow/setup.tcl $(FLOW_SETTINGS) flow/clock_report.tcl \
                            flow/stage_report.tcl

@@ -70,6 +70,20 @@ worst "MAU"                    -to [pins_of [registers_named u_mau.*] D]
 worst "macro reads"            -from $macros
 worst "macro writes"           -to [pins_of $macros {wdata_in* waddr_in* wen_in}]
 worst "clock-gate enables"     -to [pins_of $gates ENA]
+
+# gates in front of macro clock pins, where a revision has them
+set macro_gates {}
+foreach pin [get_pins -quiet -of_objects $macros -filter "name == rclk || name == wclk"] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend macro_gates $cell
+    }
+  }
+}
+if {[llength $macro_gates]} {
+  worst "macro clock enables"  -to [pins_of $macro_gates ENA]
+}
 worst "fe inputs"              -from [get_ports {fe*_valid fe*_thread* fe*_op*}]
 worst "load returns"           -from [get_ports {lsu*_load_valid lsu*_load_tag* lsu*_load_data*}]
 worst "LSU request ready"      -from [get_ports lsu*_req_ready]

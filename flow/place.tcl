@@ -28,6 +28,15 @@ if {[info exists sync_pairs_side_by_side] && $sync_pairs_side_by_side} {
   detailed_placement
   sync_pairs_fix $block $sync_pair_limit
 }
+
+# A low-power revision's settings may put each macro clock gate beside its
+# pin (macro_gates.tcl).
+if {[info exists macro_gates_beside_pins] && $macro_gates_beside_pins} {
+  source [file dirname [info script]]/macro_gates.tcl
+  macro_gates_move $block $macro_gate_cell
+  detailed_placement
+  macro_gates_fix $block $macro_gate_limit
+}
 source [file dirname [info script]]/scan_stitch.tcl
 
 # pins follow the placed logic; their edge regions, groups and the free

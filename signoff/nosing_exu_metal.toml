@@ -5,6 +5,11 @@
 include = "signoff/nosing_exu.limits.toml"
 design  = "build/metal/design.json"
 
+# The power workload can be another run of the bench, under its own --out,
+# such as the random run with seed 1 (make metal-power-random).
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/metal/synth/nosing_exu.v"
 def   = "build/metal/flow/6_final.def"
@@ -78,7 +83,7 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "$workload"
 
 # ============================================================================
 # Structure
