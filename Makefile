@@ -39,6 +39,8 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
 include flow/lp.mk
+include flow/lp_proofs.mk
+include flow/lp_figures.mk
 include flow/views.mk
 include flow/sync.mk
 
@@ -64,7 +66,7 @@ SIGNOFF_RELEASE := $(if $(RELEASE),--release)
 # views with their check. The ECO starts from the routed base, and the
 # metal-only revision from the routed ECO revision. Every step runs, and
 # any failure fails the target.
-.PHONY: signoff-base signoff-eco signoff-metal signoff-fast layouts-late signoff-eco-and-layouts
+.PHONY: signoff-base signoff-eco signoff-metal signoff-fast signoff-lp layouts-late signoff-eco-and-layouts
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) $(SIGNOFF_RELEASE); status=$$?; \
 	$(MAKE) check-floorplan check-m7 check-abstract || status=1; \
@@ -110,14 +112,26 @@ signoff-fast:
 	$(MAKE) fast-views || status=1; \
 	exit $$status
 
+# The low-power revision adds its RTL proofs with the new gates taken as
+# transparent, the gate enable faults, the lockstep against the metal-only
+# RTL, and the synchronizer table among its own checks.
+signoff-lp:
+	$(MAKE) lp lp-rtl-equivalence lp-rtl-equivalence-fails lp-equivalence; status=$$?; \
+	signoff run signoff/$(TOP)_lp.toml $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)_lp || status=1; \
+	$(MAKE) lp-checks || status=1; \
+	$(MAKE) lp-gate-faults lp-lockstep lp-lockstep-fails || status=1; \
+	$(MAKE) lp-views || status=1; \
+	exit $$status
+
 # Two sign-off runs at a time at most, since three have run the machine out
 # of memory: the base and the ECO revision side by side, while the later
-# layouts build, then the metal-only revision, then the grade alone.
+# layouts build, then the metal-only revision, then the grade and the
+# low-power revision side by side.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(MAKE) -k -j2 signoff-base signoff-eco-and-layouts || status=1; \
 	$(MAKE) signoff-metal || status=1; \
-	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) -k -j2 signoff-fast signoff-lp || status=1; \
 	exit $$status
 
 test:
