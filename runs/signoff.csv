@@ -63,6 +63,28 @@ nosing_exu_fast-grade,setup_slack_ns,0.042011
 nosing_exu_fast-grade,synth_cells,47187
 nosing_exu_fast-grade,timed_endpoints,45396
 nosing_exu_fast-grade,wire_length_um,515209
+nosing_exu_lp-release,bench_branch_redirect_cycles,4
+nosing_exu_lp-release,bench_cycles,6592
+nosing_exu_lp-release,bench_fp_adds_per_cycle,1
+nosing_exu_lp-release,bench_fp_muls_per_cycle,0.5
+nosing_exu_lp-release,bench_int_ops_per_cycle,2
+nosing_exu_lp-release,bench_load_to_address_cycles,2
+nosing_exu_lp-release,bench_load_to_address_disabled_cycles,3
+nosing_exu_lp-release,bench_multiply_passes,2
+nosing_exu_lp-release,cell_area_um2,8491.19
+nosing_exu_lp-release,core_area_um2,22843.7
+nosing_exu_lp-release,die_area_um2,23506.9
+nosing_exu_lp-release,excepted_endpoints,1132
+nosing_exu_lp-release,exceptions,8
+nosing_exu_lp-release,fp_mul_rate_per_pass,1
+nosing_exu_lp-release,hold_slack_ns,0.000843
+nosing_exu_lp-release,max_delays_ns,1.176
+nosing_exu_lp-release,period_ns,1.176
+nosing_exu_lp-release,power_mw,71.701
+nosing_exu_lp-release,setup_slack_ns,0.037343
+nosing_exu_lp-release,synth_cells,47222
+nosing_exu_lp-release,timed_endpoints,45468
+nosing_exu_lp-release,wire_length_um,532125
 nosing_exu_metal,bench_branch_redirect_cycles,4
 nosing_exu_metal,bench_cycles,6592
 nosing_exu_metal,bench_fp_adds_per_cycle,1
