@@ -683,3 +683,108 @@ the released figures less the 65 ps of the shorter period.
      - fast-3: every pair within 0.54 um and at least 896.7 ps to resolve
        at SS; fast-2: within 0.92 um but 553.1 ps; released revisions at
        least 712.5 ps (Nosing-EXU Integration Notes, section 12)
+
+Review of the low-power revision
+================================
+
+The low-power revision (Nosing-EXU Specification, section 16) was reviewed
+against the requirements, the plan, the released records, the RTL and the
+Liberty views of the macro and the clock gate before its first synthesis.
+The power estimate and the 80 mW bound were recomputed and stand. Table 6
+gives each finding, the fix or the reason for none, and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 7 24 17 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - LP-1 A bare clock gate cannot drive a macro clock pin, and exact
+       read enables lose 115 to 215 ps at the gate
+     - rclk and wclk take 25 fF each. ICGx1 at SS gives about 370 ps of
+       slew into the pin and its wire, above the 320 ps limit. With the
+       pin's arrival level with its launching registers, the gate's enable
+       is checked a gate and buffer delay ahead of ren_in with a 71 to
+       79 ps setup, so a read enable from the pick's candidate needs 115
+       to 215 ps more than ren_in has, against about +20 ps on the
+       read-address paths of metal-4.
+     - serious
+     - Each gate is sized to ICGx4 and placed beside its pin, and the
+       per-pin buffer drives the gate's clock input. Every read gate's
+       enable comes from registers (an enabled thread of the bank whose
+       head op is valid and reads that file on that port), and ren_in
+       stays exact.
+     - lp-1 with ``make lp-paths``; the clocks and electrical checks of
+       lp-signoff-1
+     - gate enables +374.2 ps placed and +187.9 ps routed; every gate 2.7
+       to 3.6 um from its pin; worst slew 213.5 ps at SS against 320 ps,
+       and every macro pin passes the clock and electrical checks
+   * - LP-2 Gating copy b's read clock by ren_b puts the load-return port
+       into eight gate enables, and a superset of ready threads drops the
+       early store's read
+     - ren_b takes the early fire's term, which compares the load-return
+       tag, so the port would reach a gate enable with about 0 ps left. A
+       superset of ready threads never covers the early op, whose base
+       register is pending. In the workload's load-to-address step the
+       store fires early and reads its data through copy b of bank 0, and
+       with no rclk edge lsu0_req_data carries the macro's last read.
+     - serious
+     - The read superset is taken from valid head ops, which include the
+       early op, and no port reaches a gate enable. An assertion in the
+       macro wrapper checks in every bench run that each gate is enabled
+       whenever its port enable is set.
+     - ``make lp-gate-faults`` and ``make lp-lockstep-fails`` with the
+       early_store_read copy; the bench of lp-signoff-1
+     - the faulted copy fails 7 of 12 bench runs on the assertion and 3 of
+       6 lockstep runs, first on lsu0_req_data; the revision passes every
+       run with no assertion
+   * - A missed read whose data no output uses
+     - The lockstep compares outputs, so it cannot refuse a gate that
+       misses the read of a losing candidate or of an operand taken from
+       a bypass.
+     - minor
+     - The gate assertion is the check for these reads.
+     - the unused_read copy in ``make lp-gate-faults`` and
+       ``make lp-lockstep-fails``
+     - refused by the assertion in 8 of 12 bench runs; unseen by the
+       lockstep in all 6 runs, as expected
+   * - wclk's lead at the gated pins
+     - Balancing every gated pin with the read-side registers would remove
+       wclk's 40 ps lead, and the base measured 6 to 14 ps of write hold at
+       FF with that lead.
+     - minor
+     - The clock-tree step keeps rclk level with the read-side registers
+       and wclk 40 ps ahead of the write-side ones, through each gate.
+     - ``build/lp/flow/reports/4_cts_macro_clocks.txt`` and the routed
+       clock report of lp-1; hold at FF in lp-signoff-1
+     - every pin within 11.7 ps of its target at the tree; routed wclk
+       34.3 to 58.0 ps ahead at SS; no hold buffer on a write input
+   * - Load-to-address goals in the revision's limits
+     - The first limits of the revision lacked the two load-to-address
+       goals that the grade's limits carry.
+     - minor
+     - nosing_exu_lp.limits.toml carries both.
+     - the goals check of lp-signoff-1
+     - 2 cycles with EARLY_DIS clear and 3 with it set
+   * - The tree's taps with gated pins
+     - With gates in front of the pins, the clock-tree step would find
+       only each gate's output as a pin's tap.
+     - minor
+     - The step takes each gate's clock input off the clock net and sets
+       the pin's arrival through its gate.
+     - lp-1 (``flow/cts.tcl``); the base rebuilt with the changed step
+     - 36 pins through their gates; the base's and the grade's layouts
+       rebuilt byte for byte
+   * - Read enables follow the candidate, not the issue
+     - In the FP add window both groups read in every cycle, which the
+       first power estimate left out.
+     - minor
+     - The estimate uses the recomputed rates and the superset's extra,
+       about 70 mW against the 80 mW bound.
+     - the power check of lp-signoff-1 (``make lp-figures``)
+     - 71.70 mW, of which the read supersets take 7.55 mW

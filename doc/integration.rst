@@ -14,9 +14,11 @@ and the metal-only revision that adds a bit to turn that bypass off (section
 and the metal-only revision has the ECO revision's cells in the same places.
 A 900 MHz speed grade with the metal-only revision's function is a fresh
 layout for the top bin of the processor, with the same outline and pins
-(section 11). This document gives what the engineer who places the block in
-the core needs beyond the Nosing-EXU Interface, which specifies the ports
-and registers.
+(section 11). A low-power revision with the metal-only revision's function
+gates every macro clock pin and is laid out afresh at 850 MHz, with the
+same outline and pins (section 13). This document gives what the engineer
+who places the block in the core needs beyond the Nosing-EXU Interface,
+which specifies the ports and registers.
 
 1 Views
 =======
@@ -25,8 +27,9 @@ and registers.
 ``make eco-views`` those of the ECO revision into ``build/views/eco`` and
 ``make metal-views`` those of the metal-only revision into
 ``build/views/metal``; ``make signoff`` writes all three. ``make fast-views``
-writes those of the 900 MHz grade into ``build/views/fast``. Table 1 lists
-them. Netlists, GDS and SPEF are built and never kept in the repository.
+writes those of the 900 MHz grade into ``build/views/fast``, and
+``make lp-views`` those of the low-power revision into ``build/views/lp``.
+Table 1 lists them. Netlists, GDS and SPEF are built and never kept in the repository.
 
 =========================  =============================  ===========================================================
 View                       File                           Content
@@ -374,7 +377,10 @@ revision). The released revisions stay as they are. The grade places each
 pair side by side and fixes it before the scan chains are stitched
 (Nosing-EXU Specification, section 15.8), so that no stage is more than
 0.54 um from its partner and the least time to resolve is 896.7 ps at the
-shorter period.
+shorter period. The low-power revision places its pairs the same way. In
+lp-1 the stages stand at most 0.70 um apart, and the least time to resolve
+is 937.5 ps (error acknowledge 6), from its own table in
+``build/sync/lp.txt`` (``make lp-checks``).
 
 No mean time between failures is given. The kit's Liberty views of its
 flops hold setup, hold, recovery, removal, pulse width and clock-to-output
@@ -382,7 +388,90 @@ tables, but no metastability settling time constant, and none of the cited
 references gives one for this kit. The resolution time above is therefore
 the figure to set against the top level's own requirement.
 
-13 Estimates
+13 The low-power revision
+=========================
+
+The low-power revision has the function of the metal-only revision and
+puts a clock gate in front of each of the 36 macro clock pins (Nosing-EXU
+Specification, section 16). It is laid out afresh at 850 MHz and is a
+drop-in for the 850 MHz block: the same die, signal pins, reserved M7
+tracks and supply pins, which ``make lp-checks`` holds against the base's
+abstract. Its ports behave as the metal-only revision's, its constraints
+are the base's, and its views have the names of Table 1 in
+``build/views/lp``. Its clock tree is its own, so a top balances against
+the revision's own arrivals, which its models and constraints hold.
+
+Table 7 gives the power by part at TT from sign-off's power check, for the
+metal-only revision and this one, on the workload run and on the random
+run with seed 1. The fixed share is the 2 mW per macro of the limits.
+
+=====================  ===============  ==========  ===============  ==========
+Part, mW               metal-signoff-1  lp-signoff  metal-power-     lp-power-
+                       workload         -1 workload random1          random1
+=====================  ===============  ==========  ===============  ==========
+Clock tree             3.68             3.54        3.64             3.51
+Registers              6.46             6.45        6.48             6.49
+Logic                  5.21             4.91        5.70             5.39
+Macros, own view       84.81            20.80       84.80            22.32
+Macros, fixed share    36.00            36.00       36.00            36.00
+Total                  136.16           71.70       136.62           73.71
+=====================  ===============  ==========  ===============  ==========
+
+Table 8 gives each macro's clock rate over the workload run in
+lp-signoff-1, as a fraction of core_clk's cycles, against the rate of its
+port enable, and the power that the gate's enable costs over an exact one
+at 2.287 mW per pin at full rate (1.345 pJ an edge). The write and
+scratchpad gates take their enables exactly.
+
+=============  ======  ======  =====  ======  ======
+Macro          rclk    ren_in  Extra  wclk    wen_in
+                                      mW
+=============  ======  ======  =====  ======  ======
+u_irf_b0_a     0.337   0.217   0.27   0.133   0.133
+u_irf_b0_b     0.288   0.134   0.35   0.133   0.133
+u_irf_b1_a     0.327   0.203   0.28   0.132   0.132
+u_irf_b1_b     0.287   0.136   0.35   0.132   0.132
+u_irf_b2_a     0.335   0.216   0.27   0.133   0.133
+u_irf_b2_b     0.271   0.136   0.31   0.133   0.133
+u_irf_b3_a     0.329   0.213   0.27   0.134   0.134
+u_irf_b3_b     0.304   0.134   0.39   0.134   0.134
+u_frf_b0_a     0.412   0.152   0.59   0.087   0.087
+u_frf_b0_b     0.480   0.192   0.66   0.087   0.087
+u_frf_b1_a     0.401   0.150   0.58   0.082   0.082
+u_frf_b1_b     0.472   0.188   0.65   0.082   0.082
+u_frf_b2_a     0.429   0.157   0.62   0.090   0.090
+u_frf_b2_b     0.492   0.195   0.68   0.090   0.090
+u_frf_b3_a     0.420   0.154   0.61   0.088   0.088
+u_frf_b3_b     0.488   0.192   0.68   0.088   0.088
+u_mau.u_spad0  0.077   0.077   0      0.009   0.009
+u_mau.u_spad1  0.079   0.079   0      0.019   0.019
+=============  ======  ======  =====  ======  ======
+
+The 36 pins draw 18.32 mW at these rates, against 10.77 mW at exact
+enables and 82.35 mW ungated, so the read supersets cost 7.55 mW. On the
+random run with seed 1 they draw 19.86 mW against 9.59 mW at exact
+enables, and the supersets cost 10.27 mW.
+
+Table 9 gives the current per rail and the static drop at TT on the
+workload run, at 0.7 V. The current is the sum of the currents into the
+grid from M9, and equals the power over the supply.
+
+====  ===============================  ===============================
+Rail  Metal-only (metal-signoff-1)     Low-power (lp-signoff-1)
+====  ===============================  ===============================
+VDD   194.5 mA, 2.73% (19.1 mV)        102.4 mA, 1.38% (9.64 mV)
+VSS   194.5 mA, 2.76% (19.3 mV)        102.4 mA, 1.31% (9.18 mV)
+====  ===============================  ===============================
+
+The top level's grid may therefore drop up to 1.62% to the block's pins
+with this revision, against 0.24% with the others. Each macro clock gate
+stands 2.7 to 3.6 um from its pin (lp-1), and at the clock-tree step every
+pin's arrival lies within 11.7 ps of its target at SS, rclk level with its
+read launch and wclk 40 ps ahead of its write launch (Specification,
+Table 54). The figures rest on the macros' typical-only view and are
+estimates.
+
+14 Estimates
 ============
 
 Paths through the register-file macros rest on their typical-only timing

@@ -20,7 +20,9 @@ macros and runs at 850 MHz. After the base is signed off, a functional ECO
 adds a load-data bypass (section 12), and both revisions are delivered. A
 metal-only revision adds a bit that turns the bypass off (section 14), and
 a 900 MHz speed grade with its function is laid out afresh for the top bin
-of the processor (section 15). The ports, registers, op format and
+of the processor (section 15). A low-power revision with the same function
+gates every macro clock pin and is laid out afresh at 850 MHz (section
+16). The ports, registers, op format and
 protocols are specified in the Nosing-EXU Interface. This document gives
 the design behind them, its clocking and its floorplan.
 
@@ -2262,3 +2264,281 @@ not exercised:
   the crossing wires into them grew. They stay within the 1,040 ps bound,
   which sign-off times.
 
+
+=======================
+16 Low-power revision
+=======================
+
+16.1 Revision
+-------------
+
+The low-power revision is the 850 MHz cluster for the core's power budget.
+It has the function of the metal-only revision (section 14), CORE_CTRL
+included, and puts a clock gate in front of every macro clock pin. In the
+metal-only revision the 36 rclk and wclk pins run from core_clk without a
+gate, and the macro's Liberty view charges 1.345 pJ on every edge of each,
+whatever ren_in and wen_in are. Those pins drew 82.3 mW of the 136.2 mW that
+metal-signoff-1 read at TT on the workload run. With gated pins the block
+was expected near 70 mW, of which the registered read enables of section
+16.2 were to add 4 to 7 mW over exact ones. The revision is laid out
+afresh from synthesis to GDS as a new tapeout of every layer, and it is a
+drop-in for the 850 MHz block. The base, the ECO revision, the metal-only
+revision and the 900 MHz grade stay as they are and keep building byte for
+byte.
+
+Table 52 gives what changes against the metal-only revision.
+
+===============================  ========================================  ================================================
+Item                             Metal-only revision                       Low-power revision
+===============================  ========================================  ================================================
+Configuration                    signoff/nosing_exu_metal.toml             signoff/nosing_exu_lp.toml
+Limits                           signoff/nosing_exu.limits.toml            signoff/nosing_exu_lp.limits.toml: the base's
+                                                                           limits, both load-to-address goals and power
+                                                                           at most 80 mW
+Build folder, targets            build/metal (``make metal``)              build/lp (``make lp``, ``make lp-views``)
+Source                           rtl/, and the patches of eco/ on a copy   the metal-only revision's patched copy with
+                                                                           eco/nosing_exu_lp.patch (section 16.2)
+Macro clocks                     36 pins on core_clk, each on its own      each pin behind its own gate, sized for the
+                                 buffer at a set arrival                   pin and placed beside it; the buffer drives
+                                                                           the gate's clock input (section 16.3)
+Clocks, modes, port budgets      as released                               unchanged, with no exception added
+Outline, pins, M7, supply pins   as released                               the same, with the base's signal pins copied
+Macros, grid, spares             as released                               the same; synchronizer stages side by side as
+                                                                           in the grade (section 15.8)
+Testbench and figures            the locked testbench at 1.176 ns          unchanged
+===============================  ========================================  ================================================
+
+16.2 Gate enables
+-----------------
+
+The patch, eco/nosing_exu_lp.patch, first removes every keep and
+dont_touch attribute that held the ECO's structure, as the grade's patch
+does (section 15.2). The macro wrapper exu_rf_macro then takes a read and
+a write clock enable and scan_en, and drives rclk and wclk through two
+exu_clock_gate instances, u_rclk_gate and u_wclk_gate. The macro's own
+ren_in and wen_in stay exact, so a gate that opens more often than its port
+reads or writes costs power and never function. The gates take scan_en on
+their test enable, as every other gate of the block does, so the macros
+are clocked in scan shift as before and stay outside the chains.
+
+Every gate enable is computed from registers, so that neither a port nor
+the pick's arbitration reaches one, as the ECO's structure already holds
+for the R-stage gate (section 12.2). A read enable from the pick's candidate would be checked
+one gate and buffer delay ahead of ren_in, with the gate's setup of 71 to
+79 ps in place of the macro's 50 ps, and the read-address paths keep
+only about 20 ps in the ECO and metal-only revisions (Nosing-EXU Design
+Review, LP-1). Table 53 gives each enable.
+
+======================  ====================================================  =================================
+Gates                   Enable                                                Against the port enable
+======================  ====================================================  =================================
+rclk, register files    any enabled thread of the bank's group and pair whose  superset of ren_in
+(port a of copy a,      head op is valid and reads that file (integer or FP)
+port b of copy b)       on that port (source 1 for copy a, source 2 for
+                        copy b): thread_enable, head_valid and the head's
+                        decoded source bits, all registers
+wclk, register files    bank_wen, the write stage's register                   exact
+rclk, scratchpad        the scratchpad's read enable: the MAU's busy register  exact
+                        or a scratchpad read of either pipeline's E stage
+wclk, scratchpad        the scratchpad's write enable: a thread write of the   exact
+                        E stage while the MAU is idle, and for bank 1 the
+                        MAU's step writes, which come from its state
+                        registers and the multiplier's done register
+======================  ====================================================  =================================
+
+The read superset covers every read because the pick reads only head ops.
+The base pick's candidate, the load wake-up's candidate and the early op
+are each the head op of an enabled thread, so their reads fall inside the
+superset. The early op is the case that a superset of ready threads would
+miss. Its base register is pending, so it is never ready, and in the
+workload's load-to-address step a store fires early and reads its data
+through copy b of bank 0 (Design Review, LP-2). With no edge on rclk the
+macro would hold its last read, and lsu0_req_data would carry that word.
+The superset opens every bank of a group that holds a waiting op, so a
+read clock runs more often than its macro reads, which section 16.5
+measures.
+
+16.3 Clock gates in the layout
+------------------------------
+
+An ICGx1 cannot drive a macro clock pin. The pin takes 25 fF, and the
+cell's output slew into it and its wire is about 370 ps at SS, above the
+pin's 320 ps limit (LP-1). The placement stage therefore sizes each of the
+36 gates to ICGx4, whose output slew into 28 fF is about 105 ps, and
+moves it beside its pin after the first global placement, just outside the
+macro's 2 um halo on the pin's side (flow/macro_gates.tcl, enabled by
+flow/lp_settings.tcl). Legalization sets it on a site, it is fixed, and
+the flow stops if a gate ends more than 5 um from its pin. In lp-1 every
+gate stands 2.7 to 3.6 um from its pin, centre to pin
+(``build/lp/flow/reports/3_place_macro_gates.txt``).
+
+The clock-tree step keeps its per-pin scheme (section 11.3). It takes each gate's clock input off
+the clock net in place of the macro pin, and hangs it on its own buffer at
+a tap of the register tree, so that the buffer drives the long wire and the
+gate only the pin. Each pin's target stays the mean arrival of the
+registers that launch into it, level for rclk and 40 ps ahead for wclk,
+and the fitted buffer delay now holds the gate's own delay (about 100 ps,
+against about 30 ps for the buffer alone). The gates, their buffers and
+the nets between them are kept from later repair. Table 54 gives the macro
+pins' arrivals against their launching registers at SS.
+
+=======================  ====================  ====================  ==========
+Layout, stage            rclk from its read    wclk from its write   Target
+                         launch                launch
+=======================  ====================  ====================  ==========
+lp-1, clock tree         -13.3 to -1.3 ps      -53.6 to -37.9 ps     0, -40 ps
+lp-1, routed             -17.3 to +0.8 ps      -58.0 to -34.3 ps     0, -40 ps
+route-11 (base), routed  -23.9 to -4.9 ps      -51.4 to -39.0 ps     0, -40 ps
+=======================  ====================  ====================  ==========
+
+At the clock-tree step every pin lies within 11.7 ps of its target and 2.2
+ps on the mean (``build/lp/flow/reports/4_cts_macro_clocks.txt``). At FF
+the routed write clocks lead their launch by 20.8 to 32.1 ps, and the write
+inputs needed no hold buffer.
+
+No exception is added. The gate enables form a path group of their own in
+``make lp-paths``: +374.2 ps placed and +187.9 ps routed in lp-1, against
++30.0 ps for the whole design routed.
+
+16.4 Proofs and tests
+---------------------
+
+The revision changes clocks and no logic, and three proofs show it
+(``make lp-rtl-equivalence``). The revision's synthesis is proved equal to
+its RTL. A copy of that netlist without the 36 macro clock gates, each
+macro pin on its gate's clock input, is then proved equal both to the
+metal-only revision's RTL and to a copy of the revision's RTL whose wrapper
+drops its two gates the same way. Together they show the revision's RTL,
+with every new gate transparent, equal to the metal-only revision's RTL.
+Without the copy step the gated netlist differs from the metal-only RTL at
+exactly the 36 macro clock pins. ``make lp-rtl-equivalence-fails`` gives a
+copy of the RTL in which u_irf_b0_b takes ren_in from its gate enable,
+synthesizes it, and must see it refused. That copy passes the whole bench
+and the lockstep, since its gate still covers every read, and only the
+proof sees the change.
+
+An assertion in the macro wrapper checks in every bench run that each gate
+is enabled in every cycle in which its port enable is set, outside scan
+shift. It is the one check that sees a missed read whose data no output
+uses. Three faulted copies of the RTL (tests/cases/lp_gate_fault.py) show
+what each check sees. Table 55 gives the result of the whole bench on each
+(``make lp-gate-faults``) and of the lockstep simulation against the
+metal-only revision, which compares every output in every cycle of the
+random, hazards, MAU and both reset runs (``make lp-lockstep-fails``).
+
+===================  ===============================  ===========================  ===========================
+Faulted copy         Fault                            Bench, gate assertion        Lockstep
+===================  ===============================  ===========================  ===========================
+early_store_read     port-b read gates closed in an   fails 7 of 12 runs           mismatch in 3 of 6 runs,
+                     early fire cycle (LP-2)                                       first on lsu0_req_data
+unused_read          port-a read gates closed on a    fails 8 of 12 runs           not seen: 0 mismatches in
+                     read whose candidate is not                                   6 runs, since no output
+                     issued                                                        uses the data
+write_miss           one write gate closed on some    fails 12 of 12 runs          mismatch in 6 of 6 runs
+                     writes of u_irf_b0_b
+===================  ===============================  ===========================  ===========================
+
+The unfaulted revision passes every bench run with no gate assertion, and
+the lockstep passes all six runs with no mismatch (``make lp-lockstep``).
+The testbench is the locked one, unchanged, at 1.176 ns.
+
+16.5 Power
+----------
+
+Table 56 gives the power by part at TT from sign-off's power check, on the
+workload run and on the random run with seed 1, for the metal-only
+revision and this one (``make lp-figures``). The macros' fixed share is
+the 2 mW per macro that the limits add.
+
+=====================  ===============  ==========  ===============  ==========
+Part, mW               metal-signoff-1  lp-signoff  metal-power-     lp-power-
+                       workload         -1 workload random1          random1
+=====================  ===============  ==========  ===============  ==========
+Clock tree             3.68             3.54        3.64             3.51
+Registers              6.46             6.45        6.48             6.49
+Logic                  5.21             4.91        5.70             5.39
+Macros, own view       84.81            20.80       84.80            22.32
+Macros, fixed share    36.00            36.00       36.00            36.00
+Total                  136.16           71.70       136.62           73.71
+=====================  ===============  ==========  ===============  ==========
+
+The macro clock pins drop from 82.35 mW to 18.32 mW on the workload run.
+At exact enables they would draw 10.77 mW, so the read supersets cost
+7.55 mW. Every write clock and every scratchpad clock runs at its
+enable's rate within 0.05%. Table 57 gives the clock rates of the workload
+run in lp-signoff-1, as fractions of core_clk's cycles, with the enable
+rates, which are the same in both revisions.
+
+=================  ===========  ==========  ===========  ==========
+Macros             rclk         ren_in      wclk         wen_in
+=================  ===========  ==========  ===========  ==========
+Integer, copy a    0.33 to 0.34 0.20 to 0.22 0.13        0.13
+Integer, copy b    0.27 to 0.30 0.13 to 0.14 0.13        0.13
+FP, copy a         0.40 to 0.43 0.15 to 0.16 0.08 to 0.09 0.08 to 0.09
+FP, copy b         0.47 to 0.49 0.19 to 0.20 0.08 to 0.09 0.08 to 0.09
+Scratchpad         0.08         0.08        0.01 to 0.02 0.01 to 0.02
+=================  ===========  ==========  ===========  ==========
+
+The FP read clocks cost most. An FP op waits at its thread's head for the
+shared FP units, and its bank's read clocks run all that time, so the FP
+read clocks run on 40 to 49% of cycles against 15 to 20% of reads. With
+exact enables the block would draw about 64 mW. On the random run the
+integer ops wait longer at their heads, the integer read clocks run on 51
+to 65% of cycles against 14 to 23% of reads, and the supersets cost
+10.27 mW of the 73.71 mW. The static drop falls with the current, from 2.76% to 1.38% on VDD
+(section 16.6). The figures rest on the macros' typical-only view and the
+2 mW per macro of the limits, so they are estimates.
+
+16.6 Result
+-----------
+
+One layout, lp-1, closed the revision. Its placement kept +50.2 ps at SS,
+with the gates beside their pins, and the routed layout +30.0 ps in the
+flow's own timing. Table 58 gives the whole sign-off run lp-signoff-1 on
+lp-1, which passed every check.
+
+=====================================  ==================================
+Figure                                 lp-signoff-1
+=====================================  ==================================
+Setup at SS, func and shift            +37.3 ps, +898.3 ps
+Hold at FF and at SS                   +0.8 ps, +13.7 ps
+Power, workload at TT                  71.70 mW (limit 80 mW)
+Static IR drop                         1.38% (9.64 mV) on VDD, 1.31% on VSS
+Cells, synthesized and routed          47,222 and 57,694
+Utilization, placed and routed         54.53% and 56.25%
+Coverage of lines and branches         99.02% and 98.24%
+Mutants caught                         28 of 30 and 20 of 20
+Load to address, EARLY_DIS clear, set  2 and 3 cycles
+=====================================  ==================================
+
+The electrical and clock checks passed at every pin, the 36 macro clock
+pins included, with the worst slew 213.5 ps at SS against 320 ps. The
+bench passed every run and the gate-level simulation every run on both
+netlists. The project's own checks passed on lp-1: the floorplan and scan
+targets within the base's band (54.53% against 54.71%), the M7
+reservation, the abstract, the drop-in against the base's abstract and its
+refusal case, the scan shift through every chain, the four-state reset
+run and the synchronizer table, whose least time to resolve is 937.5 ps
+(Nosing-EXU Integration Notes, section 12).
+
+Of the two mutants that survive, one is the MAU accumulator index of
+section 13.1. The other holds the test enable of u_frf_b2_a's read gate
+at 1, so that the gate is always open. The macro's ren_in is exact, so no
+output can differ, and only the power figure moves, by about 1.3 mW. The
+testbench cannot see it, and it stays a survivor.
+
+16.7 Open items
+---------------
+
+The revision is signed off in lp-signoff-1. The following is weak or was
+not exercised:
+
+* Hold at FF keeps +0.8 ps, on scan_in[3] into the first flop of chain 3,
+  where the flow's own timing read +5.3 ps.
+* The read supersets cost 7.55 mW, above the 4 to 7 mW expected.
+  Narrower registered enables, such as one that waits for the op's unit,
+  are not tried.
+* The gate assertion checks each enable, not the gated clock. A gate that
+  opens more often than its enable, such as the surviving mutant above,
+  shows only in the power figure.
+* The 900 MHz grade keeps its ungated macro clocks.

@@ -89,3 +89,8 @@ sync-1 synchronizer report on fast-2 and the released layouts,report,,,,,,,,2284
 sync-2 synchronizer report on fast-3 and the released layouts,report,,,,,,,,22844,speed_grade.rst
 fast-signoff-3 whole sign-off of fast-3 at 1.111 ns with the grade's landing sweep,sign-off,57185,56.20,42.0,0.0,6.1,0,0,22844,speed_grade.rst
 make-signoff-5 make signoff RELEASE=1 from a clean checkout of 9b9545c beside the lock,sign-off of the four configurations (release); the grade's figures,57185,56.20,42.0,0.0,6.1,0,0,22844,release_1_4.rst
+lp-synth-1 synthesis of the low-power copy with 36 macro clock gates,synthesis,47220,,-50.0,,,,,,low_power.rst
+lp-1 low-power revision with each macro clock gate beside its pin,detailed route,57694,56.25,30.0,0.0,5.3,14 global-route cells over adjusted capacity,0,22844,low_power.rst
+lp-signoff-1 whole sign-off of lp-1,sign-off,57694,56.25,37.3,0.0,0.8,0,0,22844,low_power.rst
+metal-power-random1 power check of metal-4 on the random run with seed 1,power only,,,,,,,,22844,low_power.rst
+lp-power-random1 power check of lp-1 on the random run with seed 1,power only,,,,,,,,22844,low_power.rst

@@ -11,7 +11,8 @@ carries 364 spare cells; an ECO revision that bypasses load data to the base
 address of a dependent load or store; and a metal-only revision, built on the
 ECO revision's spare cells by wires and vias alone, that adds a register bit
 to turn that bypass off. A 900 MHz speed grade has the metal-only revision's
-function, laid out afresh as a drop-in for the 850 MHz block. The specification is `doc/spec.rst`, the ports and
+function, laid out afresh as a drop-in for the 850 MHz block, and so does a
+low-power revision at 850 MHz that gates every macro clock pin. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, the notes for placing the block in the
 core are in `doc/integration.rst`, and the review of the plan is
 `doc/design_review.rst`.
@@ -21,32 +22,35 @@ core are in `doc/integration.rst`, and the review of the plan is
 ## Targets and results
 
 The table gives each target of the specification against the measured
-figures of the three revisions and the 900 MHz grade. Base figures come from
+figures of the three revisions, the 900 MHz grade and the low-power
+revision. Base figures come from
 the whole sign-off run signoff-9 on the layout of route-11, ECO figures from
 eco-signoff-7 on eco-12, metal-only figures from metal-signoff-1 on metal-4,
-and the grade's from fast-signoff-3 on fast-3 at 1.111 ns, unless another run is named.
+the grade's from fast-signoff-3 on fast-3 at 1.111 ns, and the low-power
+revision's from lp-signoff-1 on lp-1, unless another run is named.
 Run names are those of `runs/runs.csv`.
 
-| Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade |
-|---|---|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +42.0 ps (func), +807.8 ps (shift) |
-| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +6.1 ps at FF, +20.5 ps at SS |
-| Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes | sdc check passes (444, 558, 501 ps) |
-| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen | the base's; drop-in check passes |
-| Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen | the base's pins copied; drop-in check passes |
-| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged | the same (fast-3) |
-| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) | 8.5% of 57,185 routed cells (fast-3) |
-| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.86% (20.0 mV), estimate |
-| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 | 2.00 | 2.00 |
-| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 | 1.00 | 1.00 |
-| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
-| Branch to redirect port | at most 6 cycles | 4 | 4 | 4 | 4 |
-| Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 | 2, and 3 with EARLY_DIS set | 2, and 3 with EARLY_DIS set |
-| ECO: cells moved | at most 1% of the base's placed cells (575) | | 22 (eco-12) | | |
-| Metal-only: cells added, moved, resized, removed | 0 | | | 0, 0, 0, 0; 45 spares used, 97 nets routed again | |
-| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed | 47,187 synthesized, 57,185 routed |
-| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade | Low-power revision |
+|---|---|---|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +42.0 ps (func), +807.8 ps (shift) | +37.3 ps (func), +898.3 ps (shift) |
+| Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +6.1 ps at FF, +20.5 ps at SS | +0.8 ps at FF, +13.7 ps at SS |
+| Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes | sdc check passes (444, 558, 501 ps) | sdc check passes |
+| Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen | the base's; drop-in check passes | the base's; drop-in check passes |
+| Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen | the base's pins copied; drop-in check passes | the base's pins copied; drop-in check passes |
+| Routing layers | M1 to M7, every third M7 track free | no signal shape on the 909 reserved tracks, all free in the abstract | the same (eco-12) | the same (metal-4); M8, V8 and M9 unchanged | the same (fast-3) | the same (lp-1) |
+| SLVT share | at most 32% of cells | 3.0% of 57,561 cells (route-11) | 3.9% of 59,289 cells (eco-12) | 3.9% (metal-4) | 8.5% of 57,185 routed cells (fast-3) | 2.6% of 57,694 routed cells (lp-1) |
+| Static IR drop per rail | within 3% | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.76% (19.3 mV), estimate | 2.86% (20.0 mV), estimate | 1.38% (9.6 mV), estimate |
+| Power at TT, workload run | at most 80 mW for the low-power revision | 135.8 mW, estimate | 136.3 mW, estimate | 136.2 mW, estimate | 141.6 mW, estimate | 71.7 mW, estimate |
+| Integer ops per cycle, both groups ready | 2 (goal >= 1.98) | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 |
+| FP adds per cycle | 1 (goal >= 0.98) | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| FP multiplies per cycle x passes | 1 (goal >= 0.98) | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 | 0.50 x 2 = 1.00 |
+| Branch to redirect port | at most 6 cycles | 4 | 4 | 4 | 4 | 4 |
+| Load to address | 3 in the base, at most 2 in the ECO | 3 | 2 | 2, and 3 with EARLY_DIS set | 2, and 3 with EARLY_DIS set | 2, and 3 with EARLY_DIS set |
+| ECO: cells moved | at most 1% of the base's placed cells (575) | | 22 (eco-12) | | | |
+| Metal-only: cells added, moved, resized, removed | 0 | | | 0, 0, 0, 0; 45 spares used, 97 nets routed again | | |
+| Cells | about 50,000 planned | 48,389 synthesized, 57,561 placed (364 spares) | 48,818 synthesized, 59,289 placed (1,728 added by the ECO, 805 of them gates) | 48,740 synthesized, 59,289 placed | 47,187 synthesized, 57,185 routed | 47,222 synthesized, 57,694 routed |
+| Coverage of lines and branches | 90% | 98.97% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.01% and 98.23% | 99.02% and 98.24% |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
 Figures of power and IR drop rest on the macro's typical-only timing and
 power view and the 2 mW per macro of the limits, so they are estimates.
@@ -81,6 +85,19 @@ from 1.0 to 1.25 ns (fast-landing-1), where the locked schedule missed
 at 1.111 ns. The grade holds each synchronizer's two stages side by side,
 with at least 896.7 ps to resolve at SS (integration notes, section 12).
 
+The low-power revision (specification, section 16; `runs/low_power.rst`)
+puts a clock gate in front of each of the 36 macro clock pins, with every
+gate enable computed from registers, and is laid out afresh at 850 MHz as
+a drop-in for the 850 MHz block. It is signed off by the whole sign-off run
+lp-signoff-1 on lp-1: SIGNOFF PASS in both modes at every corner, 71.7 mW
+at TT on the workload run against the 80 mW limit and 136.2 mW of the
+metal-only revision, setup +37.3 ps at SS, hold +0.8 ps at FF, IR drop
+1.38%, DRC and LVS clean. Its RTL with the gates taken as transparent is
+proved equal to the metal-only revision's RTL, an assertion in every bench
+run checks each gate open whenever its port is enabled, and the lockstep
+against the metal-only revision passes with no mismatch. Its own checks,
+the drop-in check against the base's abstract among them, pass.
+
 Open or weak: the ECO's patch is larger than the 150 cells planned and
 takes about 100 ps from the base's pick paths, so the ECO and metal-only
 revisions keep +18.1 ps of setup slack; hold at FF keeps +5.5 ps (+6.1 ps
@@ -91,8 +108,11 @@ released revisions' synchronizer stages stand up to 133 um apart, with
 apart; the released revisions keep the locked testbench, whose landing
 sweep depends on the 1.176 ns period; the grade's spare grid has not been
 moved with its macros; and an early op may fire in the commit cycle of
-another, which the reviewed structure did not allow (specification,
-sections 13.4 and 15.9).
+another, which the reviewed structure did not allow; the low-power
+revision keeps only +0.8 ps of hold at FF, on a scan input, its read
+supersets cost 7.55 mW, and a mutant that holds one gate open survives,
+since no output can show it (specification, sections 13.4, 15.9 and
+16.7).
 
 ## Release 1.4
 
