@@ -124,14 +124,17 @@ signoff-lp:
 	exit $$status
 
 # Two sign-off runs at a time at most, since three have run the machine out
-# of memory: the base and the ECO revision side by side, while the later
-# layouts build, then the metal-only revision, then the grade and the
-# low-power revision side by side.
+# of memory, and two only for the base and the ECO revision, while the later
+# layouts build. The grade and the low-power revision side by side ran it out
+# of memory too (make-signoff-6: the routing check's tile run was killed), so
+# the metal-only revision, the grade and the low-power revision follow one at
+# a time.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(MAKE) -k -j2 signoff-base signoff-eco-and-layouts || status=1; \
 	$(MAKE) signoff-metal || status=1; \
-	$(MAKE) -k -j2 signoff-fast signoff-lp || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
 test:
