@@ -194,7 +194,7 @@ with its version and the step it runs; all their command lines are in
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan checks, a scan shift through every chain, the four-state reset run, the lock, design and bench of the ECO, metal-only and 900 MHz configurations on their patched copies, and the grade's RTL proofs, lockstep simulation, flow through global placement and early sign-off run |
+| `make test` | the test command: sign-off of lock, design, bench, mutants and coverage, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan and scan checks, a scan shift through every chain, the four-state reset run, the lock, design and bench of the ECO, metal-only and 900 MHz configurations on their patched copies, the grade's RTL proofs, lockstep simulation, flow through global placement and early sign-off run, and the low-power revision's lock, design and bench, RTL proofs with the gates transparent, lockstep, flow through global placement and early sign-off run, in three lanes side by side |
 | `make place` | synthesis, floorplan, scan swap and placement into `build/flow` |
 | `make gds` | clock tree, routing, fill, final views and the GDS |
 | `make views` | the base's hand-off views in `build/views/base` |
@@ -207,8 +207,15 @@ with its version and the step it runs; all their command lines are in
 | `make fast-rtl-equivalence`, `make fast-lockstep` | the grade's RTL proved equal to the metal-only RTL through its synthesis, and both RTL copies run side by side with every output compared in every cycle |
 | `make fast-checks`, `make fast-paths` | the grade's own checks, the drop-in check against the base's abstract among them, and its worst path of each group placed and routed |
 | `make fast-landing`, `make fast-landing-fault` | the hazards run alone on the grade's RTL at five core periods from 1.0 to 1.25 ns with the four landing counts of each, and a faulted copy that only a commit-cycle landing exposes, refused by the grade's sweep |
+| `make lp` | the low-power revision from the metal-only revision's sources and `eco/nosing_exu_lp.patch`, synthesis to GDS, in `build/lp` |
+| `make lp-views` | the low-power revision's hand-off views in `build/views/lp` |
+| `make lp-rtl-equivalence`, `make lp-rtl-equivalence-fails` | the revision's RTL proved equal to the metal-only RTL with the 36 macro clock gates taken as transparent, and the proof's refusal of a faulted copy |
+| `make lp-gate-faults` | the bench on three faulted copies whose gate enable misses a port enable, each refused by the wrapper's assertion |
+| `make lp-lockstep`, `make lp-lockstep-fails` | the revision's RTL and the metal-only RTL side by side with every output compared in every cycle, and its refusal of the faulted copies that an output shows |
+| `make lp-checks`, `make lp-paths` | the revision's own checks, the drop-in check and the synchronizer table among them, and its worst path of each group, the gate enables among them, placed and routed |
+| `make lp-power-random`, `make metal-power-random`, `make lp-figures` | sign-off's power check alone on the random run of seed 1, each in its own folder, and the tables of power by part, macro clock rates and rail currents |
 | `make sync-report` | each synchronizer's stage distance and time to resolve at SS in the four routed layouts |
-| `make signoff` | all three revisions and the grade from their sources, the sign-off command on all four configurations (two runs at a time at most, the grade's last), the project's own checks and the views; `RELEASE=1` applies the release bars |
+| `make signoff` | all three revisions, the grade and the low-power revision from their sources, the sign-off command on all five configurations (the base and the ECO revision side by side, then the metal-only revision, the grade and the low-power revision one at a time), the project's own checks and the views; `RELEASE=1` applies the release bars |
 | `make eco-paths`, `make metal-paths` | the worst setup paths at SS from the load-return ports and through the pick, on the base and the ECO revision, or on the ECO and metal-only revisions |
 | `make sim` | every bench run in the four-state simulator |
 
