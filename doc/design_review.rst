@@ -640,12 +640,18 @@ the released figures less the 65 ps of the shorter period.
      - Three sign-off runs at once have run the machine out of memory.
      - minor
      - make signoff runs the base and the ECO revision side by side, then
-       the metal-only revision, then the grade alone.
-     - make-signoff-4, the release run of release 1.3
-     - the base and the ECO revision signed off side by side with the
-       metal-only revision and the grade building, then the metal-only
-       revision and the grade alone; no run ran out of memory, and the run
-       took 138 minutes
+       the metal-only revision, the grade and the low-power revision one at
+       a time.
+     - make-signoff-4, the release run of release 1.3; make-signoff-6 and
+       make-signoff-7, the release runs of release 1.5
+     - make-signoff-4: the base and the ECO revision signed off side by
+       side with the metal-only revision and the grade building, then the
+       metal-only revision and the grade alone; no run ran out of memory,
+       and the run took 138 minutes. make-signoff-6 ran the grade and the
+       low-power revision side by side, and the machine ran out of memory:
+       the low-power run's routing check lost its tile job. make-signoff-7,
+       with the last three one at a time, signed off all five
+       configurations with no run out of memory in 200 minutes
    * - The bench's landing sweep at 1.111 ns (found in fast-bench, not in
        the review)
      - The hazards run posts each CORE_CTRL write a fixed number of core

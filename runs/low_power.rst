@@ -106,6 +106,11 @@ the first flop of chain 3, an input port path that the flow read at
 new mutant survives: the test enable of u_frf_b2_a's read gate held at 1,
 which keeps that gate open and changes no output.
 
+The release runs make-signoff-6 and make-signoff-7 rebuilt the revision
+from clean checkouts, byte for byte the same in both, and make-signoff-7
+signed it off again with the release bars, with the figures of
+lp-signoff-1 (run record Release 1.5).
+
 4 Power of the random run
 =========================
 

@@ -96,3 +96,4 @@ metal-power-random1 power check of metal-4 on the random run with seed 1,power o
 lp-power-random1 power check of lp-1 on the random run with seed 1,power only,,,,,,,,22844,low_power.rst
 ref-1.4 rebuild of commit b01b583 (release 1.4) for the released files' MD5,layouts of the four released configurations,,,,,,,,22844,release_1_5.rst
 make-signoff-6 make signoff RELEASE=1 from a clean checkout of 7dba130 beside the lock,sign-off of the five configurations (release); low-power routing check killed for memory; the low-power revision's figures,57694,56.25,37.3,0.0,0.8,0,0,22844,release_1_5.rst
+make-signoff-7 make signoff RELEASE=1 from a clean checkout of 3112c56 beside the lock,sign-off of the five configurations (release); the low-power revision's figures,57694,56.25,37.3,0.0,0.8,0,0,22844,release_1_5.rst

@@ -60,7 +60,7 @@ power view and the 2 mW per macro of the limits, so they are estimates.
 The three 850 MHz revisions are signed off by whole sign-off runs: the base
 in signoff-9, the ECO revision in eco-signoff-7 and the metal-only revision
 in metal-signoff-1, each SIGNOFF PASS in both modes at every corner, and
-again with the release bars in make-signoff-5 (release 1.4). The project's
+again with the release bars in make-signoff-7 (release 1.5). The project's
 own checks passed on all three layouts (`runs/spare_cells.rst`,
 `runs/metal_revision.rst`).
 
@@ -89,7 +89,8 @@ The low-power revision (specification, section 16; `runs/low_power.rst`)
 puts a clock gate in front of each of the 36 macro clock pins, with every
 gate enable computed from registers, and is laid out afresh at 850 MHz as
 a drop-in for the 850 MHz block. It is signed off by the whole sign-off run
-lp-signoff-1 on lp-1: SIGNOFF PASS in both modes at every corner, 71.7 mW
+lp-signoff-1 on lp-1, and again with the release bars in make-signoff-7:
+SIGNOFF PASS in both modes at every corner, 71.7 mW
 at TT on the workload run against the 80 mW limit and 136.2 mW of the
 metal-only revision, setup +37.3 ps at SS, hold +0.8 ps at FF, IR drop
 1.38%, DRC and LVS clean. Its RTL with the gates taken as transparent is
@@ -113,6 +114,31 @@ revision keeps only +0.8 ps of hold at FF, on a scan input, its read
 supersets cost 7.55 mW, and a mutant that holds one gate open survives,
 since no output can show it (specification, sections 13.4, 15.9 and
 16.7).
+
+## Release 1.5
+
+Release 1.5 is the commit that adds this section. It holds the three 850 MHz
+revisions as released, the 900 MHz grade of release 1.4 and the new
+low-power revision (`runs/release_1_5.rst`).
+
+- One `make signoff RELEASE=1` (make-signoff-7, 200 minutes) ran on a
+  clean checkout of commit 3112c56 beside the lock, so every lock check
+  compared and passed. It rebuilt the base, the ECO and the metal-only
+  revisions and the grade byte for byte the same as a rebuild of release
+  1.4's commit (the grade as fast-3), and the low-power revision the same
+  as the first release run.
+- With the release bars all five configurations gave SIGNOFF PASS: the
+  base (29 passed), the ECO revision (30), the metal-only revision (30),
+  the grade (29) and the low-power revision (29). Every proof, own check,
+  drop-in check, lockstep simulation, landing sweep, gate fault and view
+  check passed.
+- The first release run, make-signoff-6 on commit 7dba130, signed the
+  grade and the low-power revision off side by side and ran the machine
+  out of memory in the low-power revision's routing check. make signoff
+  now runs the last three configurations one at a time.
+- The landing test passed 28 of 28 steps in 19 minutes on a clean clone of
+  commit 7dba130, in three lanes side by side.
+- Open after 1.5: the items under Status above.
 
 ## Release 1.4
 
