@@ -147,4 +147,6 @@ The pictures are those of lp-1, drawn by its layout run.
 commit 7dba130 with an empty HOME, in three lanes side by side: the base,
 the ECO, metal-only and grade configurations, and the low-power
 revision's bench, proofs with the gates taken as transparent, lockstep
-with its refusal case, placement and early sign-off.
+with its refusal case, placement and early sign-off. On a clean clone of
+commit 4e927f2, which holds the release run's commit 3112c56, it gave 28
+passed and 0 failed in 806 s (13 minutes) with the machine otherwise idle.

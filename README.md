@@ -136,8 +136,9 @@ low-power revision (`runs/release_1_5.rst`).
   grade and the low-power revision off side by side and ran the machine
   out of memory in the low-power revision's routing check. make signoff
   now runs the last three configurations one at a time.
-- The landing test passed 28 of 28 steps in 19 minutes on a clean clone of
-  commit 7dba130, in three lanes side by side.
+- The landing test passed 28 of 28 steps in three lanes side by side on
+  clean clones: in 19 minutes on commit 7dba130, and in 13 minutes on
+  commit 4e927f2, which holds the release run's commit.
 - Open after 1.5: the items under Status above.
 
 ## Release 1.4
