@@ -27,9 +27,9 @@ signed-off layout.
 +----------------------+----------------------------------------------+----------+----------------------------------------------+------------------------------+----------------------------------------+
 | Finding              | Failing case                                 | Severity | Fix or reason                                | Covered by                   | Result                                 |
 +======================+==============================================+==========+==============================================+==============================+========================================+
-| DR-1 Write after     | Thread 0 runs a load to r5 and then an ADD   | serious  | An op is not ready while its destination has | bench run hazards            | passes on the RTL and in gate-level    |
-| write to one         | to r5. The ADD writes r5 in cycle 5 and the  |          | an older write outstanding that would land   |                              | simulation of the synthesized and      |
-| register             | load data returning in cycle 20 overwrites   |          | after its own.                               |                              | final netlists (signoff-2)             |
+| DR-1 Write after     | Thread 0 runs a load to r5 and then an ADD   | serious  | An op is not ready until its destination is  | bench run hazards            | passes on the RTL and in gate-level    |
+| write to one         | to r5. The ADD writes r5 in cycle 5 and the  |          | available as a source would be, so no older  |                              | simulation of the synthesized and      |
+| register             | load data returning in cycle 20 overwrites   |          | write lands after its own.                   |                              | final netlists (signoff-2)             |
 |                      | it. A multiply followed by an ALU op, or an  |          |                                              |                              |                                        |
 |                      | FP multiply followed by an FP add, to one    |          |                                              |                              |                                        |
 |                      | register inverts the same way.               |          |                                              |                              |                                        |

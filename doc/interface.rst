@@ -56,6 +56,8 @@ Chain 11 is clocked by hclk and chains 0 to 10 by core_clk. Every scan flop
 passes its complement to the next, so a chain with an odd number of flops
 returns its input inverted after as many shift cycles as it has flops. The
 length of each chain is given in the Nosing-EXU Specification, section 9.
+While scan_en is high the functional state and the registered functional
+outputs are undefined, and both resets must be applied before functional use.
 
 2.2 Decoded ops, redirect and completion
 ----------------------------------------
@@ -239,10 +241,11 @@ Bank    Words       Contents
 The result holds when A and B are below N. Otherwise R is undefined and no
 error is raised. Every other word keeps its value through an MAU op. The MAU op
 completes once R is written (section 4). No SPAD or MAU op is picked from the
-cycle after an MAU op is picked until the MAU op's completion is claimed, at
-least two cycles before it completes. A SPAD op picked before the MAU op
-therefore takes effect before the MAU reads its operands, and one picked after
-it sees R, even when it completes before the MAU op.
+cycle after an MAU op is picked until the cycle after the MAU op's completion
+is claimed, which with nothing beside it is t+2+D(L)-1 for an MAU op picked in
+t (section 4). A SPAD op picked before the MAU op therefore takes effect
+before the MAU reads its operands, and one picked after it sees R, even when it
+completes before the MAU op.
 
 =====================
 4 Timing at the ports
@@ -310,15 +313,16 @@ spends only the credits it holds never meets this case.
 ------------------------
 
 After a branch is picked in cycle t, its thread is held through cycle t + 3,
-whatever the outcome, and can be picked again in t + 4.
-A branch whose outcome differs from its predict bit drives redirect<g>_valid
-for one cycle in t + 3, with its thread and imm as the PC. The thread's
-buffered ops are discarded, and so is every op of that thread that arrives on
-fe<g> up to and including the cycle in which redirect<g>_valid is high. Ops
-that arrive from the next cycle on are kept. Discarded ops return their credits
-as in section 5.1, never complete and raise no error, even when they are
-illegal. No op behind a branch is picked before the branch resolves, so no op
-is ever executed on a wrong path.
+whatever the outcome, and can be picked again in t + 4. An illegal op does not
+hold its thread. A branch whose outcome differs from its predict bit drives
+redirect<g>_valid for one cycle in t + 3, with its thread and imm as the PC.
+The thread's buffered ops are discarded, and so is every op of that thread
+that arrives on fe<g> up to and including the cycle in which
+redirect<g>_valid is high, except an op that finds both entries occupied,
+which is dropped as in section 5.1. Ops that arrive from the next cycle on are
+kept. Discarded ops return their credits as in section 5.1, never complete and
+raise no error, even when they are illegal. No op behind a branch is picked
+before the branch resolves, so no op is ever executed on a wrong path.
 
 5.3 Completion
 --------------
@@ -338,8 +342,9 @@ they were picked. lsu<g>_req_valid never falls without a transfer, and the
 request's contents hold while valid is high and ready low. The LSU may drive
 lsu<g>_req_ready in any pattern. The pick holds four request credits per port
 and gets one back in every cycle with a transfer, so a request is never lost
-under back-pressure. A store completes in its W cycle whether or not the LSU has
-taken it, and no load return follows it.
+under back-pressure. A request queued behind another is offered in the cycle
+after that one's transfer. A store completes in its W cycle whether or not the
+LSU has taken it, and no load return follows it.
 
 5.5 Load returns and tags
 -------------------------
@@ -362,10 +367,12 @@ the order of their transfers.
 lsu<g>_load_ready is registered. It is low in reset and rises after edge 2 of
 section 8, before any request can have been sent. It is high in a cycle when
 at most one entry of the three-entry load-return buffer was in use in the
-cycle before, so one return a cycle is sustained. The LSU is expected to hold load_valid, tag and data until
-the transfer. A return whose tag names a register with no outstanding load is
-dropped when it reaches the head of the buffer, and ERR_LOAD_TAG<g> is raised
-one cycle later.
+cycle before, so one return a cycle is sustained. An entry is in use from the
+cycle after its transfer until the cycle before its write, in which it leaves
+the buffer, and the entry behind it claims from that write cycle on. The LSU
+is expected to hold load_valid, tag and data until the transfer. A return
+whose tag names a register with no outstanding load is dropped when it reaches
+the head of the buffer, and ERR_LOAD_TAG<g> is raised one cycle later.
 
 The data is written to its register, and the load completes, in the cycle that
 the head of the buffer claims. The head claims the first completion cycle of
@@ -379,8 +386,8 @@ at the earliest.
 In the ECO revision (Nosing-EXU Specification, section 12) a load or store
 whose base register (rs1) alone waits on a load of its own thread can be picked
 in the cycle c of that load's transfer, and takes its base address from the
-head of the buffer. It is picked early only when all of the following hold,
-and is otherwise picked as above:
+head of the buffer. It is picked early when, and only when, all of the
+following hold, and is otherwise picked as above:
 
 * lsu<g>_load_ready is high in c, and the return becomes the head of the
   buffer in c+1 (the buffer is empty, or its only entry leaves in c).
@@ -389,14 +396,18 @@ and is otherwise picked as above:
 * The op meets every other condition of its pick, a free request credit and,
   for a load, a free entry among the LOAD_SLOTS included. A store is not
   picked early while the group's MAU op ends (from the cycle in which the MAU
-  announces its end until its completion is claimed).
-* No scheduled write of its thread clears a pending integer register, so a
-  return with a stray tag wakes nothing.
+  announces its end until its completion is claimed, which with nothing
+  beside the MAU op in its group are cycles t+2+D(L)-3 and t+2+D(L)-2 of the
+  MAU op picked in t).
+* No IMUL, SPAD READ or claimed load of its thread has an integer write
+  scheduled for c+2 or later, so a return with a stray tag wakes nothing.
+
+A store whose integer data register is its base register is not picked early.
 
 An early op counts as picked in c for section 4 and Table 8. Its request is on
 lsu<g>_req_valid in c+3 at the earliest and an early store completes in c+3,
 so load-to-address takes two cycles against three in the base. The pick
-commits the op in c+1, the commit cycle, and two things differ at the ports
+commits the op in c+1, the commit cycle, and three things differ at the ports
 from an op picked in c:
 
 * Its buffer entry is freed in c+1, so its credit shows on fe<g>_credit in
@@ -405,9 +416,10 @@ from an op picked in c:
   thread for a return in c+1. That op is picked only when the commit leaves it
   a request credit, and a load is not picked early in the commit cycle of a
   load.
-* A return taken in c beside an eligible early store, while the completion
-  slot of c+2 is taken, claims its write a cycle later than in the base, so
-  its own completion can come a cycle later.
+* A return taken in c while a store of the group is eligible for an early
+  pick in c, whatever register the return names, and while the completion
+  slot of c+2 is taken, does not claim its write before c+2, a cycle later
+  than in the base, so its own completion can come later.
 
 An op that arrives on fe<g> for the early op's thread in c, and a request of
 the group that the LSU takes in c, are taken as in the base. Every other
@@ -427,9 +439,10 @@ THREAD_EN bit i enables global thread i. A disabled thread is not picked. Its
 buffered ops wait and keep their credits, arriving ops are still accepted, and
 its ops in flight complete. Each bit is synchronized on its own and reaches the
 pick at the second core_clk edge after the hclk edge that ends the write's data
-phase. A thread that is disabled may therefore still be picked in the cycles
-up to that edge, at most two core_clk cycles after the write, and the credits of
-those picks return as usual. Several bits written together may act one cycle
+phase, or at the third where the synchronizer's first stage resolves late. A
+thread that is disabled may therefore still be picked in the cycles up to that
+edge, at most three core_clk cycles after the write, and the credits of those
+picks return as usual. Several bits written together may act one cycle
 apart.
 
 5.7 Where requests meet
@@ -448,16 +461,16 @@ MAU word products and thread multiplies       they take the array start in turn,
 Load return and other results of its group    the load takes the first free completion cycle of its group, and no op is picked that would need it
 Load and MAU completions, one group           loads claim one or more cycles ahead and the MAU two or more, a load wins in the cycle of both claims, both complete, their order is free
 Read and write of one register in one cycle   the reader gets the new value
-Two ops of one thread writing one register    the younger waits until the older one's write cannot land after its own
+Two ops of one thread writing one register    the younger is picked no earlier than an op that reads the older one's result could be
 Two loads to one register                     the second is not picked before the cycle ahead of the first one's write
-SPAD op while the MAU runs                    it is not picked until the MAU op's completion is claimed
+SPAD op while the MAU runs                    it is not picked until the cycle after the MAU op's completion is claimed (section 3.4)
 SPAD ops of two threads to one word           they act in pick order, which is free between threads
 Redirect and fe arrivals of its thread        arrivals up to and including the redirect cycle are discarded, later ones kept
 Arrival and pick of one thread in one cycle   the arrival is dropped if both entries were occupied at the start of the cycle
 Memory ops of one group                       leave on their port in pick order
 Memory ops of different groups                no order between the two ports
 Load returns on both ports in one cycle       independent, each writes its own group's banks
-THREAD_EN written while the thread runs       ops in flight complete, picks may go on for up to two core_clk cycles (section 5.6)
+THREAD_EN written while the thread runs       ops in flight complete, picks may go on for up to three core_clk cycles (section 5.6)
 CORE_CTRL written around an early pick        the fire cycle follows the setting that the pick sees in it, an op picked early commits whatever the setting in its commit cycle, no op is lost or taken twice (section 5.8)
 AHB read right after a write to one register  returns the written value
 AHB write to ID, COUNT_k or an unmapped word  ignored
@@ -532,19 +545,21 @@ counters at one core_clk edge, so the held copies are consistent with each
 other. Each held count therefore lies between the number of its events seen
 at the ports (or issued, for counters 4 and 5) before SNAP_CTRL was written and
 the number before busy falls. A write with bit 0 clear does nothing. A
-snapshot started while the core is in reset completes at once and leaves the
-held copies as they were. A snapshot that a core reset catches in flight ends
-at once, with the held copies either as they were or holding the counts taken
-before the reset. A write accepted just after busy falls, while the previous
-handshake still returns to idle, starts once it has.
+snapshot written while SNAP_CTRL bit 1 reads 1 leaves busy at 0 and the held
+copies as they were. One in flight ends when bit 1 rises, with the held copies
+either as they were or holding the counts taken before the reset. A write
+accepted just after busy falls, while the previous handshake still returns to
+idle, starts once it has, and busy then lasts at most 24 hclk cycles.
 
 =======================
 7 Errors and counters
 =======================
 
 Table 11 gives the error sources. Each raises a one-cycle event in core_clk,
-which sets its ERR_STATUS bit within 6 hclk cycles when the source's handshake
-is idle, and within 15 when it is busy with an earlier event.
+which sets its ERR_STATUS bit within 6 hclk cycles, counted from the end of the
+event's core_clk cycle, when the source's handshake is idle, and within 15 when
+it is busy with an earlier event. A source's handshake is busy until at most 12
+hclk cycles after the end of its event's cycle.
 
 ===  ==================  ==========================================================================
 Bit  Source              Condition
@@ -561,7 +576,8 @@ Bit  Source              Condition
 The core_clk event comes one cycle after the arrival for an overflow, one cycle
 after the pick for an illegal op or an MAU length, and one cycle after the
 return reaches the head of its buffer for a load tag. An MAU op with a bad
-length raises ERR_MAU_LENGTH only.
+length raises ERR_MAU_LENGTH only. An op of the MAU unit with an undefined func
+raises ERR_ILLEGAL<g> only, whatever its length.
 
 Table 12 gives the event counters. Each is 32 bits in core_clk, wraps, counts
 at most one event a cycle and is cleared by core_rst_n. Software reads them
@@ -615,16 +631,16 @@ core_rst_n  fe<g>_credit, lsu<g>_req_valid, lsu<g>_load_ready and the redirect a
             Buffers, queues, pending loads, multiplier and MAU state and the counters clear. Ops in flight never complete.
             Register and scratchpad contents are undefined afterwards.
             The hclk side keeps THREAD_EN, ERR_STATUS, ERR_IRQ_EN, CORE_CTRL and the held copies, and AHB transfers work as usual.
-            SNAP_CTRL bit 1 reads 1 from two or three hclk cycles after the core enters reset until as long after it leaves it.
+            SNAP_CTRL bit 1 reads 1 from two or three hclk cycles after edge 2 of the assertion until as long after edge 2 of the release.
             A snapshot started in reset completes at once with the held copies unchanged, and one in flight ends at once as in section 6.3.
             An error raised less than 6 hclk cycles before the reset may be lost.
             The enables seen by the pick read 0 in reset and follow THREAD_EN after edge 3, before any op can arrive.
             EARLY_DIS seen by the pick reads 1 in reset and follows CORE_CTRL after edge 3, so a set bit holds across the reset.
 hresetn     Every register returns to its reset value, status_irq and hrdata are low, hreadyout stays high, and AHB transfers are ignored.
-            THREAD_EN returns to 0xFF, so every thread that software had stopped runs again at most two core_clk cycles later.
+            THREAD_EN returns to 0xFF, so every thread that software had stopped runs again at most three core_clk cycles later.
             CORE_CTRL returns to 0, so the early pick runs again within the time of section 5.8.
             The core keeps running and counting, and a snapshot in flight is abandoned.
-            Errors raised during the reset set their bits once it ends. An error whose handshake was in flight when the reset began may set its bit again then.
+            Errors raised during the reset set their bits within 15 hclk cycles of its end. An error whose handshake was in flight when the reset began may set its bit again then.
 ==========  ================================================================================================================================================================================
 
 When both resets are asserted, the whole block returns to the state of table 13

@@ -185,9 +185,9 @@ each group. A head op is ready in cycle c when all of the following hold:
 * The thread has no branch that was picked less than four cycles earlier.
 * Every source is available in c+1 by the bypass rule of section 3, or its
   load's write has been claimed for c+1.
-* The destination has no older write outstanding that would land after the
-  op's own write cycle. An outstanding load or multiply to that register
-  therefore holds the op, and a second load to a register waits for the first.
+* The destination is available in c+1 by the bypass rule of section 3, as a
+  source would be, or its load's write has been claimed for c+1, so an older
+  write to it always lands first.
 * The op's unit is free in the cycle it needs (table 6).
 * The group's completion slot in cycle c + LAT is free and is not claimed in
   cycle c by a load return or the MAU.
@@ -216,9 +216,10 @@ When the MAU has a word product waiting and a thread multiply is the chosen op
 of a group, the two take the array start in turn, the thread multiply first
 after reset. When the MAU wins, a group whose chosen op is a multiply issues
 nothing in that cycle. No MAU or SPAD op is picked from the cycle after an MAU
-op is picked until the MAU op's completion slot is claimed. The MAU itself
-honours a scratchpad access in its start cycle and ignores one while it is
-busy, which the pick never presents.
+op is picked until the cycle after the MAU op's completion slot is claimed
+(Nosing-EXU Interface, section 3.4). The MAU itself honours a scratchpad access
+in its start cycle and ignores one while it is busy, which the pick never
+presents.
 
 The pick unit keeps one completion schedule per group, with an entry for each
 future cycle up to SCHED_DEPTH, the longest write cycle (10 at 27 columns). An
@@ -251,7 +252,8 @@ SCHED_DEPTH - LAT + 1 cycles after it was first held, unless another thread of
 its group comes first in the least-recently-picked order, a load return or the
 MAU claims the slot it needs, or its group loses a tie for a shared unit. Only
 loads picked before the hold began can claim slots, so the wait stays bounded
-even then.
+even then. In a commit cycle of the early pick (section 12.2), whether a head
+op, the committed one included, counts as held by its slot is free.
 
 Every input of the pick loop is a register of the pick unit. State that lives
 elsewhere (load-return buffer heads, request credits, multiplier and MAU state)
@@ -320,7 +322,8 @@ multiply_passes         2        2       product with the above  FP_MUL_PASSES f
 branch_redirect_cycles  4        4       at most 6               mispredicted branch picked at once, fe to redirect
 load_to_address_cycles  3        3                               load data on the port to the E cycle of a dependent address
 Integer multiplies      1/3                                      one per INT_MUL_PASSES cycles
-Memory ops              2.0                                      one per group per cycle
+Memory ops              2.0                                      one per group per cycle for loads alone or stores alone,
+                                                                 about 1.9 for a mix, which loses cycles to the slot hold
 Load returns            2.0                                      one per port per cycle
 One thread alone        1/2                                      two credits, four-cycle credit loop
 ======================  =======  ======  ======================  ===========================================================
@@ -988,11 +991,12 @@ and an older load can still hold the head of the load-return buffer. An op is
 therefore picked early only when the return is captured in the cycle of the
 transfer and will be the head of the buffer in the next cycle, because the
 buffer is empty or its only entry leaves. The bypass takes the base address
-from the buffer head in R and never from the port. A thread with a scheduled
-write that clears a pending integer register is never picked early, so a
-return with a stray tag wakes nothing. In every other case the base wake-up
-stands and the op is picked one cycle later, as in the base. The runs that
-show these rules are listed in section 13.5.
+from the buffer head in R and never from the port. A thread whose IMUL, SPAD
+READ or claimed load has an integer write scheduled two or more cycles after
+the transfer is never picked early, so a return with a stray tag wakes
+nothing. In every other case the base wake-up stands and the op is picked one
+cycle later, as in the base. The runs that show these rules are listed in
+section 13.5.
 
 The first ECO revision joined its early wake-up to the pick's candidate and
 issue as OR terms. The port's 530 ps arrival then ran through every reader of
@@ -1021,9 +1025,9 @@ eligibility            in c, a thread whose head is a load or store with its bas
                        early_allow_q is set, the buffer head is empty or leaves in c and the base
                        pick of the group is empty or held for a commit. It reads registers and
                        the accepts of the other ports only
-veto                   a scheduled integer write of the thread that clears a pending register
-                       (multiply, scratchpad read or a load that claimed its slot), so a pending
-                       base register always names an outstanding load
+veto                   a scheduled integer write of the thread for c+2 or later that clears a
+                       pending register (multiply, scratchpad read or a load that claimed its
+                       slot), so a pending base register always names an outstanding load
 early_open             the R-stage clock gate opens when any thread is eligible, so the port
                        reaches no gate enable
 early_fire             lsu<g>_load_valid is high and lsu<g>_load_tag equals {integer, thread, rs1}
