@@ -26,14 +26,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
+# Crossing and reset bound
+# ----------------------------------------------------------------------------
+# The core_clk period less the largest setup of a synchronizer's first stage
+# at SS (56 ps) and a margin, so that the bits of one word reach the first
+# stage within a period of each other and every synchronizer keeps the
+# latency of the interface.
+set sync_bound 1105
+
+# ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 # core_rst_n is asynchronous and enters only its reset synchronizer. The
 # input delay gives the pin a clock, so that its path counts as constrained,
 # and the bound below replaces the check of that clock.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-# The wire from the pin is bounded to 1176 ps, the functional core_clk period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $sync_bound -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizer takes the pin at any time, so there is no hold relation.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -42,16 +50,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 # ----------------------------------------------------------------------------
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer
 # or in a register that a synchronized handshake loads, so only the wire is
-# bounded, to 1176 ps without clock latency, which keeps the bits of one
-# word within a core_clk period of each other.
+# bounded, to sync_bound without clock latency.
 
 # hclk to core_clk: thread enables, snapshot request, error acknowledges
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # Synchronizers take these at any time, so there is no hold relation.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # core_clk to hclk: error requests, snapshot acknowledge, core reset state
 # and the snapshot words, which the acknowledge holds while hclk copies them
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # No hold relation either, for the same reason.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

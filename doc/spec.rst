@@ -451,10 +451,15 @@ and registers, alone or together, is given in the Nosing-EXU Interface, section
 ==================
 
 Every crossing between hclk and core_clk goes through a synchronizer or a
-handshake. Each crossing wire is bounded to 1,176 ps without clock latency,
-which keeps the bits of one word within a core_clk period of each other, and
-has no hold relation. Table 14 lists the crossings with the first stage of
-each synchronizer, where i is the error source.
+handshake. Each crossing wire, and the path from core_rst_n, is bounded to
+1,105 ps without clock latency and has no hold relation. The bound is the
+core_clk period less the largest setup of a synchronizer's first stage at SS
+(56 ps, the largest entry of the SDFHx1 setup table) and a margin of 15 ps.
+A bit that misses one core_clk edge at a first stage is therefore taken at
+the next, the bits of one word reach their first stages within a period of
+each other, and every synchronizer keeps the latencies of the Nosing-EXU
+Interface. Table 14 lists the crossings with the first stage of each
+synchronizer, where i is the error source.
 
 ================  ================  ================================================================  ===========================================================
 Signal            Direction         Scheme                                                            First stage (under nosing_exu)
@@ -1923,16 +1928,12 @@ core_clk input budgets           470 ps fe and core scan inputs,        444 ps a
                                  530 ps LSU
 core_clk output budgets          590 ps credit, redirect, completion    558 ps and 501 ps
                                  and core scan outputs, 530 ps LSU
-Crossing and core_rst_n bounds   1,176 ps                               1,040 ps, one variable (sync_bound)
+Crossing and core_rst_n bounds   1,105 ps, one variable (sync_bound)    1,040 ps, one variable (sync_bound)
 ===============================  =====================================  =====================================
 
-The crossing bounds of section 8 and the core_rst_n bound equal the period
-in the released constraints. Left at 1,176 ps, a crossing wire could be
-longer than the grade's period, and a bit could reach a synchronizer's
-first stage a cycle later than the latencies of the Nosing-EXU Interface
-allow. The grade sets them to 1,040 ps, which is the 1,111 ps period less
-the largest setup of a synchronizer's first stage at SS (56 ps, the
-largest entry of the SDFHx1 setup table) and a margin of 15 ps, so the
+Both sets of constraints derive the crossing and core_rst_n bounds by the
+rule of section 8, the core_clk period less 56 ps of first-stage setup and
+a margin of 15 ps, so the grade's 1,111 ps period gives 1,040 ps and the
 synchronizers keep the interface's latency. The hclk scan ports of chain
 11 keep 470 ps in and 590 ps out in func mode, as hclk is unchanged.
 
