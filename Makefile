@@ -123,6 +123,8 @@ signoff-lp:
 	$(MAKE) lp-views || status=1; \
 	exit $$status
 
+# The crossing report times every crossing path of the four 850 MHz
+# layouts against their bound once all are built.
 # Two sign-off runs at a time at most, since three have run the machine out
 # of memory, and two only for the base and the ECO revision, while the later
 # layouts build. The grade and the low-power revision side by side ran it out
@@ -135,6 +137,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) signoff-metal || status=1; \
 	$(MAKE) signoff-fast || status=1; \
 	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) crossing-report crossing-report-fails || status=1; \
 	exit $$status
 
 test:

@@ -55,3 +55,55 @@ sync-report-fails:
 	    tail -5 $(SYNC_BAD)/run.log; echo "sync_report.tcl did not stop on: $$message"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Crossing paths of the 850 MHz layouts
+# ----------------------------------------------------------------------------
+# Every crossing and core_rst_n path of each routed layout at SS, with the
+# worst path to each endpoint, against the bound (sync_bound) of its
+# constraints. Any path over the bound fails the target.
+
+CROSS_DIR := build/crossing
+
+# cross_run,NAME,LAYOUT,SDC: the table of LAYOUT in $(CROSS_DIR)/NAME.txt
+define cross_run
+{ rm -f $(CROSS_DIR)/$(1).txt; \
+  FLOW_SDC=$(3) CROSS_DB=$(2).odb CROSS_SPEF=$(2).spef CROSS_OUT=$(CROSS_DIR)/$(1).txt \
+    $(PNR) flow/crossing_report.tcl > $(CROSS_DIR)/$(1).log 2>&1 \
+  && tail -3 $(CROSS_DIR)/$(1).txt | sed 's/^/$(1): /'; } \
+|| { tail -3 $(CROSS_DIR)/$(1).log; echo "crossing-report: $(1) failed, see $(CROSS_DIR)/$(1).log"; false; }
+endef
+
+.PHONY: crossing-report crossing-report-fails
+
+crossing-report:
+	@mkdir -p $(CROSS_DIR)
+	@status=0; \
+	$(call cross_run,base,$(SYNC_BASE),$(FUNC_SDC)) || status=1; \
+	$(call cross_run,eco,$(ECO_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
+	$(call cross_run,metal,$(METAL_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
+	$(call cross_run,lp,$(LP_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
+	exit $$status
+
+# The report must stop on the base's constraints with a bound below the
+# base's longest crossing path, and with sync_bound set twice.
+CROSS_BAD := $(CROSS_DIR)/bad
+
+crossing-report-fails:
+	@mkdir -p $(CROSS_BAD)/short $(CROSS_BAD)/twice
+	@cp constraints/*.sdc $(CROSS_BAD)/short/
+	@sed -i 's/^set sync_bound .*/set sync_bound 150/' $(CROSS_BAD)/short/common.sdc
+	@cp constraints/*.sdc $(CROSS_BAD)/twice/
+	@sed -i 's/^set sync_bound .*/&\n&/' $(CROSS_BAD)/twice/common.sdc
+	@failed=0; \
+	for case in "short|exceeds the bound of 150 ps" "twice|sets sync_bound 2 times"; do \
+	  name=$${case%%|*}; message=$${case#*|}; \
+	  FLOW_SDC=$(CROSS_BAD)/$$name/func.sdc CROSS_DB=$(SYNC_BASE).odb CROSS_SPEF=$(SYNC_BASE).spef \
+	    CROSS_OUT=$(CROSS_BAD)/$$name.txt $(PNR) flow/crossing_report.tcl > $(CROSS_BAD)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "crossing_report: .*$$message" $(CROSS_BAD)/$$name.log; then \
+	    echo "refused ($$status): $$(grep -m1 'crossing_report: ' $(CROSS_BAD)/$$name.log | cut -c1-160)"; \
+	  else \
+	    tail -5 $(CROSS_BAD)/$$name.log; echo "crossing_report.tcl did not stop on: $$message"; failed=1; \
+	  fi; \
+	done; exit $$failed

@@ -242,7 +242,8 @@ with its version and the step it runs; all their command lines are in
 | `make lp-checks`, `make lp-paths` | the revision's own checks, the drop-in check and the synchronizer table among them, and its worst path of each group, the gate enables among them, placed and routed |
 | `make lp-power-random`, `make metal-power-random`, `make lp-figures` | sign-off's power check alone on the random run of seed 1, each in its own folder, and the tables of power by part, macro clock rates and rail currents |
 | `make sync-report` | each synchronizer's stage distance and time to resolve at SS in the four routed layouts |
-| `make signoff` | all three revisions, the grade and the low-power revision from their sources, the sign-off command on all five configurations (the base and the ECO revision side by side, then the metal-only revision, the grade and the low-power revision one at a time), the project's own checks and the views; `RELEASE=1` applies the release bars |
+| `make crossing-report`, `make crossing-report-fails` | every crossing and core_rst_n path of the four 850 MHz routed layouts at SS against the constraints' bound, and the report's refusal of a bound below the base's longest path |
+| `make signoff` | all three revisions, the grade and the low-power revision from their sources, the sign-off command on all five configurations (the base and the ECO revision side by side, then the metal-only revision, the grade and the low-power revision one at a time), the project's own checks, the views and the crossing report; `RELEASE=1` applies the release bars |
 | `make eco-paths`, `make metal-paths` | the worst setup paths at SS from the load-return ports and through the pick, on the base and the ECO revision, or on the ECO and metal-only revisions |
 | `make sim` | every bench run in the four-state simulator |
 
