@@ -44,14 +44,14 @@ SYNTH = gatesyn
 # synth_run,FOLDER,SOURCES[,POINTS,SDC]: one synthesis into FOLDER, used by
 # the base and by the patched copies (flow/eco.mk, flow/metal.mk,
 # flow/fast.mk). POINTS is the file of kept ECO points, none if empty; SDC
-# defaults to the 850 MHz functional constraints.
+# defaults to the constraints the 850 MHz layouts are built with.
 define synth_run
 	@echo "synthesis: $(TOP) in $(1)"
 	@mkdir -p $(1)
 	@rm -rf $(1)/stages
 	@SYNTH_LIBS="$(strip $(SLOW_LIBS))" SYNTH_LEFS="$(strip $(SYNTH_LEFS))" SYNTH_THREADS=$(THREADS) \
 	  SYNTH_POINTS="$(3)" \
-	  $(SYNTH) tools/synth.tcl $(TOP) $(1) $(or $(4),$(FUNC_SDC)) $(2) \
+	  $(SYNTH) tools/synth.tcl $(TOP) $(1) $(or $(4),$(LAYOUT_SDC)) $(2) \
 	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(1)/synth.log
 	@cat $(1)/mix.txt
