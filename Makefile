@@ -5,6 +5,10 @@
 TOP       := nosing_exu
 CONFIG    := signoff/$(TOP).toml
 FUNC_SDC  := constraints/func.sdc
+# The released 850 MHz layouts are frozen, so synthesis and layout keep the
+# constraints they were built with (constraints/frozen, whose crossing bound
+# is the period); sign-off, the views and the reports read constraints/.
+LAYOUT_SDC := constraints/frozen/func.sdc
 
 design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 
@@ -23,7 +27,7 @@ SYNTH_DIR      := build/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
 # ECO points kept by synthesis and the floorplan of the 850 MHz revisions
 SYNTH_POINTS   := flow/points/synthesis.txt
-SYNTH_STAMP    := $(shell scripts/stamp.sh $(SYNTH_DIR)/inputs.stamp $(RTL_FILES) constraints/*.sdc tools/synth.tcl \
+SYNTH_STAMP    := $(shell scripts/stamp.sh $(SYNTH_DIR)/inputs.stamp $(RTL_FILES) constraints/frozen/*.sdc tools/synth.tcl \
                     $(SYNTH_POINTS))
 PLACED_NETLIST ?= build/flow/3_place.v
 PLACED_DEF     ?= build/flow/3_place.def

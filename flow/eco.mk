@@ -43,7 +43,7 @@ eco-src: $(ECO_DESIGN)
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 ECO_SYNTH_STAMP := $(shell scripts/stamp.sh $(ECO_SYNTH_DIR)/inputs.stamp $(ECO_SRC_STAMP) \
-                     constraints/*.sdc tools/synth.tcl $(SYNTH_POINTS))
+                     constraints/frozen/*.sdc tools/synth.tcl $(SYNTH_POINTS))
 
 $(ECO_NETLIST): $(ECO_DESIGN) $(ECO_SYNTH_STAMP)
 	$(call synth_run,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(SYNTH_POINTS))
@@ -74,14 +74,14 @@ eco-patch: $(ECO_DIR)/patch.tcl
 # Layout
 # ----------------------------------------------------------------------------
 ECO_LAYOUT_STAMP := $(shell scripts/stamp.sh $(ECO_DIR)/layout.stamp flow/eco.tcl flow/setup.tcl \
-                      flow/clock_report.tcl flow/stage_report.tcl $(FUNC_SDC) constraints/common.sdc)
+                      flow/clock_report.tcl flow/stage_report.tcl $(LAYOUT_SDC) constraints/frozen/common.sdc)
 
 ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_FLOW)))
 $(ECO_FLOW)/5_route.odb: $(FLOW_BUILD)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_LAYOUT_STAMP)
 	@mkdir -p $(ECO_FLOW)/logs
 	@echo "layout: eco"
 	@start=$$(date +%s); \
-	  FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(FUNC_SDC) ECO_BASE=$(FLOW_BUILD) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(LAYOUT_SDC) ECO_BASE=$(FLOW_BUILD) ECO_PATCH=$(ECO_DIR)/patch.tcl \
 	  $(PNR) flow/eco.tcl > $(ECO_FLOW)/logs/5_eco.log 2>&1 || { rm -f $@; tail -40 $(ECO_FLOW)/logs/5_eco.log; exit 1; }; \
 	  echo "layout: eco took $$(( $$(date +%s) - start )) s"
 	@grep '^eco: ' $(ECO_FLOW)/logs/5_eco.log | tail -12

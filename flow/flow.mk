@@ -7,7 +7,7 @@
 
 FLOW_BUILD   ?= build/flow
 FLOW_NETLIST ?= build/synth/nosing_exu.v
-FLOW_SDC     ?= constraints/func.sdc
+FLOW_SDC     ?= $(LAYOUT_SDC)
 # ECO points whose drivers the floorplan keeps; empty for none
 FLOW_POINTS  ?= flow/points/floorplan.txt
 # DEF whose signal pins a drop-in grade copies; empty to place them

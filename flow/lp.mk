@@ -18,7 +18,7 @@ LP_SRC_STAMP := $(shell scripts/stamp.sh $(LP_DIR)/src.stamp $(LP_PATCH) $(METAL
 LP_RTL_FILES  = $(addprefix $(LP_SRC)/,$(call design,d["files"]))
 
 # the revision's layout runs the flow's stages in its own folder
-LP_FLOW_VARS := FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_NETLIST) FLOW_SDC=$(FUNC_SDC) \
+LP_FLOW_VARS := FLOW_BUILD=$(LP_FLOW) FLOW_NETLIST=$(LP_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
                 FLOW_POINTS= FLOW_PIN_DEF=$(PLACED_DEF) FLOW_SETTINGS=flow/lp_settings.tcl FLOW_GRADE=lp
 
 .PHONY: lp-src lp-synth lp-place lp lp-views lp-early
@@ -46,7 +46,7 @@ lp-src: $(LP_DESIGN)
 # Synthesis, without ECO points
 # ----------------------------------------------------------------------------
 LP_SYNTH_STAMP := $(shell scripts/stamp.sh $(LP_SYNTH_DIR)/inputs.stamp $(LP_SRC_STAMP) \
-                    constraints/*.sdc tools/synth.tcl)
+                    constraints/frozen/*.sdc tools/synth.tcl)
 
 $(LP_NETLIST): $(LP_DESIGN) $(LP_SYNTH_STAMP)
 	$(call synth_run,$(LP_SYNTH_DIR),$(LP_RTL_FILES))

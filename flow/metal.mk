@@ -44,7 +44,7 @@ metal-src: $(METAL_DESIGN)
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 METAL_SYNTH_STAMP := $(shell scripts/stamp.sh $(METAL_SYNTH_DIR)/inputs.stamp $(METAL_SRC_STAMP) \
-                       constraints/*.sdc tools/synth.tcl $(SYNTH_POINTS))
+                       constraints/frozen/*.sdc tools/synth.tcl $(SYNTH_POINTS))
 
 $(METAL_NETLIST): $(METAL_DESIGN) $(METAL_SYNTH_STAMP)
 	$(call synth_run,$(METAL_SYNTH_DIR),$(METAL_RTL_FILES),$(SYNTH_POINTS))
@@ -70,13 +70,13 @@ metal-patch: $(METAL_DIR)/patch.tcl
 # Layout
 # ----------------------------------------------------------------------------
 METAL_LAYOUT_STAMP := $(shell scripts/stamp.sh $(METAL_DIR)/layout.stamp flow/metal.tcl flow/setup.tcl \
-                        flow/clock_report.tcl flow/stage_report.tcl $(FUNC_SDC) constraints/common.sdc)
+                        flow/clock_report.tcl flow/stage_report.tcl $(LAYOUT_SDC) constraints/frozen/common.sdc)
 
 $(METAL_FLOW)/5_route.odb: $(ECO_FLOW)/6_final.odb $(METAL_DIR)/patch.tcl $(METAL_LAYOUT_STAMP)
 	@mkdir -p $(METAL_FLOW)/logs
 	@echo "layout: metal"
 	@start=$$(date +%s); \
-	  FLOW_BUILD=$(METAL_FLOW) FLOW_SDC=$(FUNC_SDC) METAL_BASE=$(ECO_FLOW) METAL_PATCH=$(METAL_DIR)/patch.tcl \
+	  FLOW_BUILD=$(METAL_FLOW) FLOW_SDC=$(LAYOUT_SDC) METAL_BASE=$(ECO_FLOW) METAL_PATCH=$(METAL_DIR)/patch.tcl \
 	  $(PNR) flow/metal.tcl > $(METAL_FLOW)/logs/5_metal.log 2>&1 || { rm -f $@; tail -40 $(METAL_FLOW)/logs/5_metal.log; exit 1; }; \
 	  echo "layout: metal took $$(( $$(date +%s) - start )) s"
 	@grep '^metal: ' $(METAL_FLOW)/logs/5_metal.log | grep -v ' free$$' | tail -24
