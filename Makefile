@@ -127,7 +127,7 @@ signoff-lp:
 	$(MAKE) lp-views || status=1; \
 	exit $$status
 
-# The crossing report times every crossing path of the four 850 MHz
+# The crossing report times every crossing path of the five routed
 # layouts against their bound once all are built.
 # Two sign-off runs at a time at most, since three have run the machine out
 # of memory, and two only for the base and the ECO revision, while the later

@@ -2,6 +2,7 @@
 # crossing_report.tcl: crossing and core_rst_n paths against their bound
 # ============================================================================
 # CROSS_DB and CROSS_SPEF name a routed layout, CROSS_OUT the table.
+# CROSS_MAP, if set, lists the spare flops that stand for RTL registers.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -28,6 +29,34 @@ set_case_analysis 0 [get_ports scan_en]
 tee -variable messages [list read_spef $::env(CROSS_SPEF)]
 if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
   error "crossing_report: parasitics do not match the layout: $line"
+}
+
+# ----------------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------------
+# A spare flop that a metal-only fix took keeps its spare name in the layout,
+# so the table gives the register it stands for beside it.
+set register_of [dict create]
+if {[info exists ::env(CROSS_MAP)] && $::env(CROSS_MAP) ne ""} {
+  set map [open $::env(CROSS_MAP)]
+  foreach line [split [read $map] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "crossing_report: unreadable line in $::env(CROSS_MAP): $line"
+    }
+    dict set register_of {*}$line
+  }
+  close $map
+}
+
+proc display_name {name} {
+  regexp {^([^/]+)(/.*)?$} $name -> cell pin
+  if {[dict exists $::register_of $cell]} {
+    return "$cell$pin ([dict get $::register_of $cell])"
+  }
+  return $name
 }
 
 # ----------------------------------------------------------------------------
@@ -151,7 +180,8 @@ puts $out [format $heading bound delay setup slack limit "startpoint -> endpoint
 puts $out [string repeat - 120]
 foreach parts [lrange $rows 0 9] {
   dict with parts {
-    puts $out [format "%-17s %8.1f %7.1f %8.1f %8.1f  %s -> %s" $name $delay $setup $slack $bound $start $end]
+    puts $out [format "%-17s %8.1f %7.1f %8.1f %8.1f  %s -> %s" $name $delay $setup $slack $bound \
+                 [display_name $start] [display_name $end]]
   }
 }
 puts $out [string repeat - 120]
@@ -162,7 +192,7 @@ foreach {name from to} $bounds {
   set worst [lindex $group 0]
   set least [lindex [lsort -real [lmap parts $group {dict get $parts slack}]] 0]
   puts $out [format "%-17s %5d endpoints, longest delay %.1f ps (%s), least slack %.1f ps" \
-               $name [llength $group] [dict get $worst delay] [dict get $worst end] $least]
+               $name [llength $group] [dict get $worst delay] [display_name [dict get $worst end]] $least]
   if {$least < 0} {
     set failed 1
   }

@@ -57,18 +57,20 @@ sync-report-fails:
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
-# Crossing paths of the 850 MHz layouts
+# Crossing paths of the routed layouts
 # ----------------------------------------------------------------------------
 # Every crossing and core_rst_n path of each routed layout at SS, with the
 # worst path to each endpoint, against the bound (sync_bound) of its
-# constraints. Any path over the bound fails the target.
+# constraints, 1,105 ps for the four 850 MHz layouts and 1,040 ps for the
+# grade. Any path over the bound fails the target.
 
 CROSS_DIR := build/crossing
 
-# cross_run,NAME,LAYOUT,SDC: the table of LAYOUT in $(CROSS_DIR)/NAME.txt
+# cross_run,NAME,LAYOUT,SDC[,MAP]: the table of LAYOUT in $(CROSS_DIR)/NAME.txt;
+# MAP lists the spare flops that stand for registers
 define cross_run
 { rm -f $(CROSS_DIR)/$(1).txt; \
-  FLOW_SDC=$(3) CROSS_DB=$(2).odb CROSS_SPEF=$(2).spef CROSS_OUT=$(CROSS_DIR)/$(1).txt \
+  FLOW_SDC=$(3) CROSS_DB=$(2).odb CROSS_SPEF=$(2).spef CROSS_MAP=$(4) CROSS_OUT=$(CROSS_DIR)/$(1).txt \
     $(PNR) flow/crossing_report.tcl > $(CROSS_DIR)/$(1).log 2>&1 \
   && tail -3 $(CROSS_DIR)/$(1).txt | sed 's/^/$(1): /'; } \
 || { tail -3 $(CROSS_DIR)/$(1).log; echo "crossing-report: $(1) failed, see $(CROSS_DIR)/$(1).log"; false; }
@@ -81,8 +83,9 @@ crossing-report:
 	@status=0; \
 	$(call cross_run,base,$(SYNC_BASE),$(FUNC_SDC)) || status=1; \
 	$(call cross_run,eco,$(ECO_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
-	$(call cross_run,metal,$(METAL_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
+	$(call cross_run,metal,$(METAL_FLOW)/6_final,$(FUNC_SDC),$(METAL_SPARE_MAP)) || status=1; \
 	$(call cross_run,lp,$(LP_FLOW)/6_final,$(FUNC_SDC)) || status=1; \
+	$(call cross_run,fast,$(FAST_FLOW)/6_final,$(FAST_SDC)) || status=1; \
 	exit $$status
 
 # The report must stop on the base's constraints with a bound below the
