@@ -595,16 +595,25 @@ the released figures less the 65 ps of the shorter period.
      - fast-place-2 and fast-1
      - routed on the second placement, which kept +51.2 ps; routing cost
        23.2 ps
-   * - Crossing and reset bounds longer than the period
-     - The crossing and core_rst_n bounds stay at 1,176 ps, longer than
-       the 1,111 ps period, so a thread-enable write can reach its
-       synchronizer a cycle late.
+   * - Crossing and reset bounds as long as the period
+     - With the crossing and core_rst_n bounds at 1,176 ps, the 850 MHz
+       period and longer than the grade's 1,111 ps, a crossing wire of
+       1,150 ps meets them and brings a THREAD_EN bit to its first stage
+       after the 56 ps setup of the next core_clk edge, so the bit reaches
+       the pick at the fourth edge after the write, not the second or
+       third.
      - minor
-     - One variable, sync_bound, sets them to 1,040 ps in the grade's
-       constraints: the period less the first stage's largest setup at SS
-       (56 ps) and a margin. The released constraints keep 1,176 ps.
-     - the crossings and exceptions checks of fast-signoff-1
-     - pass, with max_delays_ns 1.04
+     - One variable, sync_bound, sets them to the core_clk period less
+       the first stage's largest setup at SS (56 ps) and a 15 ps margin:
+       1,105 ps in the 850 MHz constraints and 1,040 ps in the grade's.
+       The frozen 850 MHz layouts keep the constraints they were built
+       with and are signed off with 1,105 ps.
+     - the crossings, constrained and exceptions checks of fast-signoff-1,
+       signoff-10, eco-signoff-8, metal-signoff-2 and lp-signoff-2, and
+       crossing-1 (``make crossing-report``) on the four 850 MHz layouts
+     - pass, with max_delays_ns 1.04 and 1.105; the longest crossing path
+       of the 850 MHz layouts is 307.8 ps, on EARLY_DIS in the metal-only
+       revision
    * - A timing patch that moves a cycle would pass the bench
      - The bench accepts either order where the order is free, so a change
        that moved a load's slot claim by one cycle would pass it and still

@@ -162,7 +162,9 @@ give the port budgets as numbers against the reference pins of section 5:
 530 ps in and out on the LSU ports, 1,250 ps (half the hclk period) on
 AHB-Lite and status, and 5 ns on every port in shift mode. They hold the
 uncertainty of 35 ps for setup and 8 ps for hold, the 5% OCV and the macros'
-10% derate. The clock ports have no driving cell, so that a model written from
+10% derate. Every crossing wire and the path from core_rst_n are bounded to
+1,105 ps without clock latency (Nosing-EXU Specification, section 8). The
+clock ports have no driving cell, so that a model written from
 them does not count one into its arcs. The 900 MHz grade's constraints
 give its own period and budgets (section 11).
 

@@ -485,6 +485,16 @@ cleared it could change it under that read. Every acknowledge reloads it first,
 so its reset value is never seen. The handshakes need each reset held for a
 minimum time, which the Nosing-EXU Interface gives in section 8.
 
+The base, ECO, metal-only and low-power layouts were built with the crossing
+and core_rst_n bounds at the 1,176 ps period. They are frozen, so synthesis
+and layout keep those constraints (constraints/frozen) and rebuild the same
+databases, while sign-off and the hand-off views hold the layouts to
+1,105 ps. In run crossing-1 the longest crossing path, counted from its
+launch edge, is 223.9 ps in the base, 225.1 ps in the ECO revision,
+307.8 ps in the metal-only revision (EARLY_DIS, between two spare flops)
+and 248.4 ps in the low-power revision, where the path from core_rst_n
+takes 232.3 ps.
+
 ============================
 9 Scan and clock gating
 ============================

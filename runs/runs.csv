@@ -97,3 +97,9 @@ lp-power-random1 power check of lp-1 on the random run with seed 1,power only,,,
 ref-1.4 rebuild of commit b01b583 (release 1.4) for the released files' MD5,layouts of the four released configurations,,,,,,,,22844,release_1_5.rst
 make-signoff-6 make signoff RELEASE=1 from a clean checkout of 7dba130 beside the lock,sign-off of the five configurations (release); low-power routing check killed for memory; the low-power revision's figures,57694,56.25,37.3,0.0,0.8,0,0,22844,release_1_5.rst
 make-signoff-7 make signoff RELEASE=1 from a clean checkout of 3112c56 beside the lock,sign-off of the five configurations (release); the low-power revision's figures,57694,56.25,37.3,0.0,0.8,0,0,22844,release_1_5.rst
+bound-build-1 the 850 MHz layouts built again from synthesis with the 1105 ps crossing bound; base pins moved and the run was dropped,detailed route,58253,56.33,33.6,0.0,4.8,19 global-route cells over adjusted capacity,0,22844,crossing_bound.rst
+signoff-10 whole sign-off of route-11 with the 1105 ps crossing bound,sign-off,57561,56.04,35.4,0.0,5.6,0,0,22844,crossing_bound.rst
+eco-signoff-8 whole sign-off of eco-12 with the 1105 ps crossing bound,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,crossing_bound.rst
+metal-signoff-2 whole sign-off of metal-4 with the 1105 ps crossing bound,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,crossing_bound.rst
+lp-signoff-2 whole sign-off of lp-1 with the 1105 ps crossing bound,sign-off,57694,56.25,37.3,0.0,0.8,0,0,22844,crossing_bound.rst
+crossing-1 crossing and core_rst_n paths of route-11; eco-12; metal-4; lp-1 and fast-3 against their bounds,report,,,,,,,,22844,crossing_bound.rst

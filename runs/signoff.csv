@@ -13,7 +13,7 @@ nosing_exu,excepted_endpoints,1128
 nosing_exu,exceptions,8
 nosing_exu,fp_mul_rate_per_pass,1
 nosing_exu,hold_slack_ns,0.005565
-nosing_exu,max_delays_ns,1.176
+nosing_exu,max_delays_ns,1.105
 nosing_exu,period_ns,1.176
 nosing_exu,power_mw,135.836
 nosing_exu,setup_slack_ns,0.035393
@@ -34,7 +34,7 @@ nosing_exu_eco,excepted_endpoints,1128
 nosing_exu_eco,exceptions,8
 nosing_exu_eco,fp_mul_rate_per_pass,1
 nosing_exu_eco,hold_slack_ns,0.005548
-nosing_exu_eco,max_delays_ns,1.176
+nosing_exu_eco,max_delays_ns,1.105
 nosing_exu_eco,period_ns,1.176
 nosing_exu_eco,power_mw,136.256
 nosing_exu_eco,setup_slack_ns,0.018128
@@ -78,7 +78,7 @@ nosing_exu_lp-release,excepted_endpoints,1132
 nosing_exu_lp-release,exceptions,8
 nosing_exu_lp-release,fp_mul_rate_per_pass,1
 nosing_exu_lp-release,hold_slack_ns,0.000843
-nosing_exu_lp-release,max_delays_ns,1.176
+nosing_exu_lp-release,max_delays_ns,1.105
 nosing_exu_lp-release,period_ns,1.176
 nosing_exu_lp-release,power_mw,71.701
 nosing_exu_lp-release,setup_slack_ns,0.037343
@@ -100,7 +100,7 @@ nosing_exu_metal,excepted_endpoints,1132
 nosing_exu_metal,exceptions,8
 nosing_exu_metal,fp_mul_rate_per_pass,1
 nosing_exu_metal,hold_slack_ns,0.005548
-nosing_exu_metal,max_delays_ns,1.176
+nosing_exu_metal,max_delays_ns,1.105
 nosing_exu_metal,period_ns,1.176
 nosing_exu_metal,power_mw,136.16
 nosing_exu_metal,setup_slack_ns,0.018135

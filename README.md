@@ -27,13 +27,17 @@ revision. Base figures come from
 the whole sign-off run signoff-9 on the layout of route-11, ECO figures from
 eco-signoff-7 on eco-12, metal-only figures from metal-signoff-1 on metal-4,
 the grade's from fast-signoff-3 on fast-3 at 1.111 ns, and the low-power
-revision's from lp-signoff-1 on lp-1, unless another run is named.
-Run names are those of `runs/runs.csv`.
+revision's from lp-signoff-1 on lp-1, unless another run is named. The
+four 850 MHz configurations were signed off again with the 1,105 ps
+crossing bound in signoff-10, eco-signoff-8, metal-signoff-2 and
+lp-signoff-2 on the same layouts, with the same figures. Crossing paths
+come from crossing-1. Run names are those of `runs/runs.csv`.
 
 | Target | Limit | Base | ECO revision | Metal-only revision | 900 MHz grade | Low-power revision |
 |---|---|---|---|---|---|---|
 | core_clk setup at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (grade 1.111 ns), slack >= 0 | +35.4 ps (func), +921.0 ps (shift) | +18.1 ps (func), +920.3 ps (shift) | +18.1 ps (func), +836.6 ps (shift) | +42.0 ps (func), +807.8 ps (shift) | +37.3 ps (func), +898.3 ps (shift) |
 | Hold at FF and SS | slack >= 0 | +5.6 ps at FF, +25.5 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +5.5 ps at FF, +25.1 ps at SS | +6.1 ps at FF, +20.5 ps at SS | +0.8 ps at FF, +13.7 ps at SS |
+| Crossing and core_rst_n paths, without clock latency | 1,105 ps (grade 1,040 ps), the period less 56 ps of first-stage setup and a margin | longest 223.9 ps | longest 225.1 ps | longest 307.8 ps (EARLY_DIS) | longest 204.8 ps | longest 248.4 ps |
 | Port budgets, uncertainty, derates | as the limits | sdc check passes | sdc check passes | sdc check passes | sdc check passes (444, 558, 501 ps) | sdc check passes |
 | Outline | 1.3:1, 52% starting utilization, die at most 23,507 um2 | core 172.3 x 132.6 um (1.30), die 23,507 um2 | the base's, frozen | the base's, frozen | the base's; drop-in check passes | the base's; drop-in check passes |
 | Pin edges | north, south, west, none east | held by the floorplan and abstract checks | held by the abstract check and frozen | held by the abstract check and frozen | the base's pins copied; drop-in check passes | the base's pins copied; drop-in check passes |
@@ -60,7 +64,16 @@ power view and the 2 mW per macro of the limits, so they are estimates.
 The three 850 MHz revisions are signed off by whole sign-off runs: the base
 in signoff-9, the ECO revision in eco-signoff-7 and the metal-only revision
 in metal-signoff-1, each SIGNOFF PASS in both modes at every corner, and
-again with the release bars in make-signoff-7 (release 1.5). The project's
+again with the release bars in make-signoff-7 (release 1.5). The crossing
+and core_rst_n bound of the 850 MHz constraints is 1,105 ps, below the
+period by the first stage's setup and a margin (specification, section 8;
+`runs/crossing_bound.rst`). The layouts are frozen, so synthesis and layout
+keep the constraints they were built with (`constraints/frozen`) and
+rebuild the released databases byte for byte, and sign-off holds them to
+the new bound: signoff-10, eco-signoff-8, metal-signoff-2 and lp-signoff-2
+each gave SIGNOFF PASS with `max_delays_ns` 1.105, and no crossing path
+is longer than 307.8 ps (crossing-1), so no repair was needed. No release
+run has been made with the new bound yet. The project's
 own checks passed on all three layouts (`runs/spare_cells.rst`,
 `runs/metal_revision.rst`).
 
@@ -242,7 +255,7 @@ with its version and the step it runs; all their command lines are in
 | `make lp-checks`, `make lp-paths` | the revision's own checks, the drop-in check and the synchronizer table among them, and its worst path of each group, the gate enables among them, placed and routed |
 | `make lp-power-random`, `make metal-power-random`, `make lp-figures` | sign-off's power check alone on the random run of seed 1, each in its own folder, and the tables of power by part, macro clock rates and rail currents |
 | `make sync-report` | each synchronizer's stage distance and time to resolve at SS in the four routed layouts |
-| `make crossing-report`, `make crossing-report-fails` | every crossing and core_rst_n path of the four 850 MHz routed layouts at SS against the constraints' bound, and the report's refusal of a bound below the base's longest path |
+| `make crossing-report`, `make crossing-report-fails` | every crossing and core_rst_n path of the five routed layouts at SS against their constraints' bound (1,105 ps at 850 MHz, 1,040 ps for the grade), and the report's refusal of a bound below the base's longest path |
 | `make signoff` | all three revisions, the grade and the low-power revision from their sources, the sign-off command on all five configurations (the base and the ECO revision side by side, then the metal-only revision, the grade and the low-power revision one at a time), the project's own checks, the views and the crossing report; `RELEASE=1` applies the release bars |
 | `make eco-paths`, `make metal-paths` | the worst setup paths at SS from the load-return ports and through the pick, on the base and the ECO revision, or on the ECO and metal-only revisions |
 | `make sim` | every bench run in the four-state simulator |
