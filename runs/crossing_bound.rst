@@ -7,7 +7,7 @@ Crossing bound of the 850 MHz parts
 ###################################
 
 Runs bound-build-1, signoff-10, eco-signoff-8, metal-signoff-2,
-lp-signoff-2 and crossing-1 of ``runs.csv``.
+lp-signoff-2, crossing-1 and bound-release-1 of ``runs.csv``.
 
 1 Cause
 =======
@@ -108,6 +108,13 @@ from 1.176 to 1.105; every other figure equals that of signoff-9,
 eco-signoff-7, metal-signoff-1 and lp-signoff-1. Excerpts are in
 ``runs/excerpts/bound_signoff_*.txt``.
 
+Run bound-release-1 then signed each configuration off with the release
+bars (``signoff run ... --release``), one after another, so that the record
+check compared every figure with the new ``runs/signoff.csv``. All four
+gave SIGNOFF PASS, the base with 29 checks passed, the ECO and metal-only
+revisions with 30 and the low-power revision with 29, the record among
+them (``runs/excerpts/bound_release_bars.txt``).
+
 5 Crossing paths (crossing-1)
 =============================
 
@@ -142,6 +149,7 @@ the base with a 150 ps bound and with sync_bound set twice
 6 Not run
 =========
 
-No release run (``make signoff RELEASE=1``) was made, so the record check
-has not yet compared the new ``max_delays_ns`` figures. The grade, whose
-constraints and layout did not change, was not signed off again.
+No whole ``make signoff RELEASE=1`` was run on a clean checkout with the
+new bound. The build from an empty build folder and the release-bar runs
+of bound-release-1 stand in for it. The grade, whose constraints and
+layout did not change, was not signed off again.

@@ -103,3 +103,4 @@ eco-signoff-8 whole sign-off of eco-12 with the 1105 ps crossing bound,sign-off,
 metal-signoff-2 whole sign-off of metal-4 with the 1105 ps crossing bound,sign-off,59289,56.70,18.1,0.0,5.5,0,0,22844,crossing_bound.rst
 lp-signoff-2 whole sign-off of lp-1 with the 1105 ps crossing bound,sign-off,57694,56.25,37.3,0.0,0.8,0,0,22844,crossing_bound.rst
 crossing-1 crossing and core_rst_n paths of route-11; eco-12; metal-4; lp-1 and fast-3 against their bounds,report,,,,,,,,22844,crossing_bound.rst
+bound-release-1 release-bar sign-off of route-11; eco-12; metal-4 and lp-1 one after another with the 1105 ps crossing bound; the low-power figures,sign-off,57694,56.25,37.3,0.0,0.8,0,0,22844,crossing_bound.rst

@@ -72,8 +72,9 @@ keep the constraints they were built with (`constraints/frozen`) and
 rebuild the released databases byte for byte, and sign-off holds them to
 the new bound: signoff-10, eco-signoff-8, metal-signoff-2 and lp-signoff-2
 each gave SIGNOFF PASS with `max_delays_ns` 1.105, and no crossing path
-is longer than 307.8 ps (crossing-1), so no repair was needed. No release
-run has been made with the new bound yet. The project's
+is longer than 307.8 ps (crossing-1), so no repair was needed. With the
+release bars, each of the four gave SIGNOFF PASS again (bound-release-1).
+No whole `make signoff RELEASE=1` has been run with the new bound. The project's
 own checks passed on all three layouts (`runs/spare_cells.rst`,
 `runs/metal_revision.rst`).
 
