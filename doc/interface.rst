@@ -403,6 +403,8 @@ following hold, and is otherwise picked as above:
   scheduled for c+2 or later, so a return with a stray tag wakes nothing.
 
 A store whose integer data register is its base register is not picked early.
+Nor is a store whose data register, or a load whose destination, is the
+register of the load whose write the head of the buffer claims in c.
 
 An early op counts as picked in c for section 4 and Table 8. Its request is on
 lsu<g>_req_valid in c+3 at the earliest and an early store completes in c+3,

@@ -1009,9 +1009,11 @@ buffer is empty or its only entry leaves. The bypass takes the base address
 from the buffer head in R and never from the port. A thread whose IMUL, SPAD
 READ or claimed load has an integer write scheduled two or more cycles after
 the transfer is never picked early, so a return with a stray tag wakes
-nothing. In every other case the base wake-up stands and the op is picked one
-cycle later, as in the base. The runs that show these rules are listed in
-section 13.5.
+nothing. Nor is a store whose data register, or a load whose destination,
+is written by the load whose write the buffer head claims in the cycle of
+the transfer. In every other case the base wake-up stands and the op is
+picked one cycle later, as in the base. The runs that show these rules are
+listed in section 13.5.
 
 The first ECO revision joined its early wake-up to the pick's candidate and
 issue as OR terms. The port's 530 ps arrival then ran through every reader of
